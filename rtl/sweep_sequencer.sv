@@ -218,9 +218,34 @@ module sweep_sequencer
     .gated_clk (next_clk)
   );
 
-  always_ff @(posedge next_clk)
-    for (int neighbor = 0; neighbor < NEIGHBORS; neighbor++)
-      next_cell[neighbor] <= next_nonempty(search_nonempty, neighbor);
+  // Hold only the entries that the search can change
+  // With the home cell's bit forced, every search before it finds a cell, the search after
+  // the neighbor just before it always finds the home cell, and none follows the last
+  // neighbor. Those parts are written as constants: as registers they would hold only their
+  // power-up value until the first START, and the netlist would not keep them.
+  for (genvar neighbor = 0; neighbor < NEIGHBORS; neighbor++) begin : g_next
+    logic [5:0] found;
+    assign found = next_nonempty(search_nonempty, neighbor);
+
+    if (neighbor == SELF_NEIGHBOR - 1) begin : g_home
+      assign next_cell[neighbor] = {1'b1, 5'(SELF_NEIGHBOR)};
+    end
+    else if (neighbor == NEIGHBORS - 1) begin : g_last
+      assign next_cell[neighbor] = '0;
+    end
+    else if (neighbor < SELF_NEIGHBOR) begin : g_before
+      logic [4:0] index;
+      always_ff @(posedge next_clk)
+        index <= found[4:0];
+      assign next_cell[neighbor] = {1'b1, index};
+    end
+    else begin : g_after
+      logic [5:0] entry;
+      always_ff @(posedge next_clk)
+        entry <= found;
+      assign next_cell[neighbor] = entry;
+    end
+  end
 
   // Step to the next read of the stream
   // Each read carries the cell after its own, so that a cell change is one
