@@ -113,6 +113,7 @@ puts "synth: units hold $total_cells cells, [format %.0f $total_area] um2"
 
 # Flatten and write the netlist
 # Number the mapped cells and wires of each unit, so that they keep its prefix once flat
+sort
 foreach module $units {
   yosys rename -enumerate -pattern _%_ [escaped $module]
 }
@@ -135,5 +136,6 @@ foreach module $synchronizer_modules {
 }
 close $handle
 
+sort
 write_verilog -noattr -noexpr -nohex -nodec $netlist
 puts "synth: wrote $netlist"
