@@ -2,14 +2,14 @@ plaice-ie integration notes
 ===========================
 
 plaice-ie is delivered as a hard macro, ``plaice_ie``, for one compute tile. Its
-outline is 168.912 x 170.64 um, with the core 2.16 um inside each edge. This
+outline is 169.668 x 170.64 um, with the core 2.16 um inside each edge. This
 page gives what you need to place the block, connect its supply and time it at
 the chip level. The ports and registers themselves are described in
 :doc:`interface`.
 
-The figures on this page come from the final database of the release run
-(run record "Release run"), which ``make signoff`` built from an empty build
-folder at commit c5321a7 (``6_final.odb``, sha256 ``767b80f769c7``). Three runs
+The figures on this page come from the final database of the release build
+(run record "Release 1.0"), which ``make signoff`` built from an empty build
+folder at commit 0aa2eb1 (``6_final.odb``, sha256 ``1281398687c4``). Three runs
 on it are quoted, and each table names its own:
 
 .. list-table::
@@ -21,11 +21,13 @@ on it are quoted, and each table names its own:
      - ``make views`` on that database, in the same ``make signoff``; its
        abstract and timing models are the ones committed under ``views/``
    * - sign-off run
-     - the whole sign-off run on that database, in the same ``make signoff``
+     - the whole sign-off run on that database, at commit 2dbe451, which
+       commits the views run's abstract and timing models
    * - port run
-     - one OpenROAD session a corner on that database, with its SPEF and the
-       ``func`` constraints on the built tree, reporting the worst path from
-       or to each group of ports
+     - ``make port-slack`` on that database, which times each corner in an
+       OpenROAD session of its own with the SPEF and the ``func`` constraints
+       on the built tree, and reports the worst path from or to each group of
+       ports
 
 Figures that rest on the RAMs' typical-only Liberty view are marked as
 estimates.
@@ -38,9 +40,10 @@ Views
 two timing models into ``views/`` in the repository, and sign-off checks that
 the committed copies equal a fresh build. Run it, and commit ``views/``,
 whenever the final database changes. The committed models are those of the
-release run. Two builds of one commit in different environments have given
-different layouts (see the release run record), so a build elsewhere may give
-models that differ from them by more than sign-off's 1%.
+release build. Synthesis gives the same netlist on every run since commit
+c247e37, but the later stages have not been shown to repeat exactly (see the
+run record "Release 1.0"), so a build elsewhere may give models that differ
+from the committed ones.
 
 .. list-table::
    :header-rows: 1
@@ -134,36 +137,36 @@ run is as follows, with pin centres measured from the block's lower left corner:
      - M5
      - ``home_*``
      - 71
-     - x = 20.844 to 83.628 um
+     - x = 20.844 to 89.676 um
    * - north
      - M5
      - ``cfg_*``, with ``cfg_clk`` and ``cfg_rst_n``
      - 81
-     - x = 111.372 to 123.660 um
+     - x = 111.372 to 126.060 um
    * - west
      - M4
      - ``halo_*``
      - 74
-     - y = 115.596 to 124.428 um
+     - y = 114.636 to 124.428 um
    * - east
      - M4
      - ``force_*``
      - 106
-     - y = 82.572 to 107.052 um
+     - y = 78.348 to 112.044 um
    * - south
      - M5
      - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - 21
-     - x = 111.276 to 144.684 um
+     - x = 111.276 to 123.756 um
 
-``clk`` lies at x = 112.236 um on the south edge and ``cfg_clk`` at x = 113.100
+``clk`` lies at x = 112.716 um on the south edge and ``cfg_clk`` at x = 114.348
 um on the north edge. Signals inside the block use M1 to M7.
 
 Keep-out
 ~~~~~~~~
 
-The north-east corner of the die, from (148.752, 150.480) um to the corner at
-(168.912, 170.640) um, is kept free on M1 to M4 for the chip's process and
+The north-east corner of the die, from (149.508, 150.480) um to the corner at
+(169.668, 170.640) um, is kept free on M1 to M4 for the chip's process and
 thermal monitor. It holds no cell of the block and no M1 to M4 shape, rails
 included, and no pin lies within 20 um of it. The block's own M5 to M9 supply
 straps pass over it, and no signal wire of the block crosses it. The abstract
@@ -207,12 +210,13 @@ block's edge. The pins of the views run are these:
 The static drop from the chip's supply to any cell must stay within 2% of the
 supply. The drop in the chip grid up to these pins and the drop inside the
 block add, so the chip grid may use only what the block leaves. In the sign-off
-run, fed at its M9 pins with the workload's power of 79.1 mW (56.0 mW of it in
-the RAMs, an estimate), the block alone drops 0.86% (6.04 mV) on VDD and 1.01%
-(7.09 mV) on VSS, both worst at the clock buffer ``clkbuf_leaf_48_clk`` in lane
-1. These drops are estimates, since they rest on the RAMs' power. The chip grid
-may therefore drop up to 0.99% of the supply on VSS and 1.14% on VDD up to the
-block's pins.
+run, fed at its M9 pins with the workload's power of 79.3 mW (56.0 mW of it in
+the RAMs, an estimate), the block alone drops 0.74% (5.21 mV) on VDD and 0.62%
+(4.35 mV) on VSS, both worst over halo record RAMs in the north row
+(``g_ram[1].g_halo.u_ram.u_ram`` on VDD, ``g_ram[0].g_halo.u_ram.u_ram`` on
+VSS). These drops are estimates, since they rest on the RAMs' power. The chip
+grid may therefore drop up to 1.25% of the supply on VDD and 1.37% on VSS up to
+the block's pins.
 
 Clocks
 ------
@@ -236,15 +240,15 @@ after a short ``rst_n`` pulse.
    * - ``clk``
      - 941.176 ps
      - 5 ns
-     - 194.2 to 301.3 ps
-     - 121.2 to 204.2 ps
-     - 267.5 / 201.0 / 164.5 ps
+     - 185.0 to 310.5 ps
+     - 118.4 to 187.1 ps
+     - 272.0 / 203.1 / 165.0 ps
    * - ``cfg_clk``
      - 4 ns
      - 5 ns
-     - 96.0 to 128.4 ps
-     - 57.5 to 68.6 ps
-     - 113.2 / 83.3 / 66.4 ps
+     - 97.7 to 128.6 ps
+     - 58.3 to 68.8 ps
+     - 114.4 / 84.1 / 67.0 ps
 
 The latencies of the models (views run) are the models' minimum and maximum
 clock tree paths, from an ideal edge at the pin, over the rising and falling
@@ -253,7 +257,7 @@ SDC's port driver in front of the pin, and the port budgets count from the
 register nearest it. Balance the chip's tree so that this mean lines up with
 the registers of the block's neighbors, which means treating the block's clock
 pin as a sink with the mean arrival as its insertion delay. The ``clk`` pin
-loads its driver with 14.3 fF at SS and 14.8 fF at FF, and ``cfg_clk`` with
+loads its driver with 13.4 fF at SS and 13.9 fF at FF, and ``cfg_clk`` with
 3.3 fF and 3.7 fF (views run).
 
 Port budgets
@@ -307,8 +311,8 @@ Port slack and hold margin
 
 The slack that each interface keeps against its budget in ``func`` mode, in the
 port run, is given below in ps. Where the port run and the sign-off run report
-the same path (``halo_ready`` setup at SS, ``scan_out[0]`` hold at FF) they
-agree to 0.1 ps.
+the same path (``halo_ready`` setup and the worst output hold at every corner,
+``halo_valid`` setup at TT and FF) they agree to 0.1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -321,100 +325,101 @@ agree to 0.1 ps.
      - Hold TT
      - Hold FF
    * - ``halo_*`` inputs
-     - 34.5
-     - 128.8
-     - 181.0
-     - 21.2
-     - 11.2
-     - 2.6
+     - 35.3
+     - 134.2
+     - 190.2
+     - 21.3
+     - 13.5
+     - 8.3
    * - ``halo_ready``
-     - 170.4
-     - 236.9
-     - 276.0
-     - 181.3
-     - 127.5
-     - 93.8
+     - 119.9
+     - 186.5
+     - 224.6
+     - 205.2
+     - 144.4
+     - 102.3
    * - ``home_*`` inputs
-     - 161.4
-     - 266.0
-     - 323.0
-     - 25.7
-     - 15.4
-     - 6.1
+     - 148.0
+     - 258.1
+     - 320.3
+     - 31.2
+     - 15.7
+     - 11.6
    * - ``home_ready``
-     - 262.9
-     - 354.6
-     - 406.9
-     - 159.9
-     - 105.1
-     - 73.8
+     - 318.9
+     - 381.3
+     - 415.8
+     - 136.4
+     - 94.3
+     - 66.0
    * - ``force_ready``
-     - 63.9
-     - 192.6
-     - 259.4
-     - 81.3
-     - 55.5
-     - 42.4
+     - 41.8
+     - 177.3
+     - 248.2
+     - 85.6
+     - 57.4
+     - 42.0
    * - ``force_*`` outputs
-     - 236.6
-     - 313.3
-     - 359.9
-     - 102.0
-     - 70.9
-     - 52.6
+     - 217.7
+     - 287.0
+     - 325.2
+     - 85.0
+     - 57.6
+     - 38.3
    * - ``cfg_*`` inputs
-     - 1588.5
-     - 1706.6
-     - 1767.2
+     - 1662.0
+     - 1749.7
+     - 1797.8
      - 24.6
-     - 14.5
-     - 6.6
+     - 13.9
+     - 6.1
    * - ``cfg_*`` outputs
-     - 1756.7
-     - 1821.6
-     - 1859.0
-     - 83.6
-     - 56.1
-     - 39.6
+     - 1757.1
+     - 1822.3
+     - 1859.6
+     - 85.1
+     - 57.2
+     - 40.4
    * - ``scan_in`` 0 to 7
-     - 210.6
-     - 297.5
-     - 345.5
-     - 105.0
-     - 70.1
-     - 49.2
+     - 157.5
+     - 262.9
+     - 323.2
+     - 99.8
+     - 65.1
+     - 45.4
    * - ``scan_in[8]``
-     - 2052.1
-     - 2143.0
-     - 2194.6
-     - 204.8
-     - 146.6
-     - 112.0
+     - 2035.0
+     - 2131.2
+     - 2185.9
+     - 219.7
+     - 157.1
+     - 119.4
    * - ``scan_out`` 0 to 7
-     - 302.5
-     - 364.4
-     - 401.7
-     - 80.4
-     - 51.4
-     - 35.6
+     - 275.6
+     - 346.3
+     - 384.6
+     - 90.6
+     - 61.1
+     - 41.9
    * - ``scan_out[8]``
-     - 2159.7
-     - 2220.0
-     - 2255.1
-     - 177.1
-     - 123.5
-     - 93.0
+     - 2154.8
+     - 2216.1
+     - 2251.6
+     - 181.1
+     - 126.7
+     - 95.7
 
 The hold slack is the margin that the block leaves for its neighbors. At an
 input it is how far ahead of the block's mean clock arrival a neighbor's data
 may change. At an output it is how long after that arrival the block's output
 holds its old value, which covers the hold time of the neighbor's register and
 any lag of its clock behind the block's. The flow repairs hold with 6 ps of
-margin at global route, but at the fast corner the halo, home and
-configuration inputs keep only 2.6 to 6.6 ps, so keep the skew between the
+margin at global route, and at the fast corner the halo, home and
+configuration inputs keep only 6.1 to 11.6 ps, so keep the skew between the
 block's registers and those of its neighbors below that, or add delay on the
 neighbors' side. Flat timing can read a block's hold a few picoseconds worse
-than the block alone, so time the halo inputs flat at the fast corner.
+than the block alone, so time the configuration and halo inputs flat at the
+fast corner.
 
 Resets
 ------
@@ -454,8 +459,8 @@ Scan
 
 In ``shift`` mode ``scan_en`` is 1 and both clocks run at 200 MHz. Every flop
 except the synchronizer stages is a scan flop, and no chain crosses a domain.
-``make scan-shift``, in the same ``make signoff``, shifted a pattern through
-every chain of the final netlist:
+``make scan-shift`` on that database shifted a pattern through every chain of
+the final netlist:
 
 .. list-table::
    :header-rows: 1
@@ -468,8 +473,8 @@ every chain of the final netlist:
    * - 0 to 6
      - ``scan_in[0]`` to ``scan_in[6]``, ``scan_out[0]`` to ``scan_out[6]``
      - ``clk``
-     - 1,259 each
-     - inverting
+     - 1,258 each
+     - upright
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``clk``
@@ -481,9 +486,9 @@ every chain of the final netlist:
      - 83
      - inverting
 
-Every chain returns its pattern inverted, since each has an odd number of
-flops and every scan flop's output is inverted. Hold ``scan_en`` at 0 in
-functional operation.
+A chain with an odd number of flops returns its pattern inverted, because every
+scan flop's output is inverted. Chains 0 to 6 return it upright and chains 7
+and 8 inverted. Hold ``scan_en`` at 0 in functional operation.
 
 Sending records
 ---------------

@@ -527,6 +527,14 @@ of. You can find the clock pins still over the limit in the stage's log,
 counted once hold is repaired. In the trial 16 pins ended between 54 and 56.6
 ps at the slow corner, and 52.6 ps at most at the typical corner.
 
+The bound has little margin left. In the release 1.0 build 24 pins ended
+between 54 and 56.3 ps at the slow corner, and sign-off read 59.5 ps at the
+typical corner on ``u_import.u_home_buffer.g_entry[0].data[25]``, 0.5 ps under
+the limit and above the 59 ps derived here. The ratios and the routing growth
+above were measured on earlier databases and were not measured again on this
+one. A lower bound at the tree stage, or a second slew round after the routed
+ECO, would restore the margin.
+
 The clock gates were not the cause of the earlier misses. Every pin over 60 ps
 in the signed-off database sat on a free-running leaf whose last balance buffer
 also drove a RAM, such as ``g_lane[1].u_lane.g_slot[6].u_slot.match``, or on a
@@ -787,6 +795,41 @@ loads the table for an empty home cell. Every bench run, the coverage run and
 both mutant draws pass on the changed RTL, with ``FIGURE sweep_cycles``
 unchanged at 19,144. The smaller netlist gives a core of 164.59 x 166.32 um
 and a die of 168.91 x 170.64 um (28,823 um2).
+
+A second change followed at commit 87e1f8f, with the RTL comparison of the
+release run of commit c5321a7 as its reason. With the home cell's bit forced,
+the search after neighbor 12 always finds neighbor 13, every search before it
+finds a cell, and no search follows neighbor 26. Synthesis replaced those
+register bits with constants, while the RTL registers had no reset, so the
+comparison from matching start states saw their unloaded values reach the
+stream's ``following`` and ``request`` fields. Entry 12 is now the constant
+{1, 13}, entry 26 the constant 0 and the valid bits of entries 0 to 11 the
+constant 1; only the bits that a search can change are registers. All nine
+bench runs, the coverage run (99.2% of lines and branches) and both mutant
+draws (30 of 30, 20 of 20) pass on it, with ``FIGURE sweep_cycles`` unchanged
+at 19,144. Synthesis now keeps 65,080 cells (14,042 um2) against 64,271
+(13,984 um2) at commit c5321a7: the sequencer 5,277 against 5,208, lane 1
+27,230 against 26,542 and lane 0 26,866 against 26,695, the import unit
+3,734 against 3,853. The lanes' RTL did not change; why ABC maps them
+differently was not traced. The floorplan sizes the core from this netlist
+to 165.35 x 166.32 um.
+
+Reproducible synthesis
+~~~~~~~~~~~~~~~~~~~~~~
+
+The committed views are compared with those of every build, so two builds of
+one commit must give one layout. Before commit c247e37 they did not: the
+mapped design after ABC was equal from run to run, but the steps after it
+(splitting nets, ties and buffers, folding the stall cause copies into their
+units) left wires and cells in an internal order that changed from run to
+run, and numbering them then gave a differently named netlist on every run,
+even from one folder in one environment. Placement and routing followed the
+names, which is why the release run of commit c5321a7 found its timing models
+over 1% from those of an earlier build of the same commit. Synthesis now sorts
+the design objects by name before it numbers them and before it writes the
+netlist. Two runs at once in two folders, and a third with another ``HOME``,
+gave byte-equal netlists. The flow after synthesis runs at a fixed thread
+count of 8.
 
 Floorplan
 ---------

@@ -10,9 +10,9 @@ OWN_ENV := FLOW_HOME=$(or $(FLOW_HOME),/opt/orfs/flow) FLOW_DESIGN=$(or $(FLOW_D
   FLOW_BUILD=$(or $(FLOW_BUILD),build/plaice_ie) OWN_DATABASE=$(OWN_DATABASE) OWN_OUT=$(OWN_DIR) \
   OWN_SPEF=$(OWN_SPEF)
 OWN_OPENROAD := timeout $(OWN_TIMEOUT) openroad -exit -no_splash -no_init -threads $(OWN_THREADS)
-OWN_PROGRESS := awk '/^(scan-shift|xcheck|stall-report|check-targets):|^(SCAN SHIFT|XCHECK) / { print; fflush() }'
+OWN_PROGRESS := awk '/^(scan-shift|xcheck|stall-report|check-targets|port-slack):|^(SCAN SHIFT|XCHECK) / { print; fflush() }'
 
-.PHONY: own-scripts scan-shift xcheck stall-report check-targets
+.PHONY: own-scripts scan-shift xcheck stall-report check-targets port-slack
 
 own-scripts: scan-shift xcheck stall-report check-targets
 
@@ -43,3 +43,8 @@ stall-report: $(OWN_DATABASE) $(OWN_SPEF)
 # Vt mix, clock skew and insertion delay
 check-targets: $(OWN_DATABASE) $(OWN_SPEF)
 	$(call own_run,check-targets,$(OWN_ENV) $(OWN_OPENROAD) scripts/check_targets.tcl)
+
+# Worst setup and hold slack of every port group, one corner in each session
+port-slack: $(OWN_DATABASE) $(OWN_SPEF)
+	$(call own_run,port-slack,for corner in SS TT FF; do \
+	  $(OWN_ENV) PORT_SLACK_CORNER=$$corner $(OWN_OPENROAD) scripts/port_slack.tcl || exit 1; done)
