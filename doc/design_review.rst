@@ -3,8 +3,8 @@ plaice-ie design review
 
 The plan was reviewed before any design work, against the statement of work
 alone, by working concrete cases through it. A second reading of the plan
-later added the cases DR-11 to DR-15, and the first whole sign-off run the
-cases DR-16 to DR-20. Each row gives the failing case, its
+later added the cases DR-11 to DR-15, the first whole sign-off run the
+cases DR-16 to DR-20, and the release runs the cases DR-21 and DR-22. Each row gives the failing case, its
 severity, the change made, and the test or run that covers it. Bench runs are
 named by their plusargs (for example ``test=stalls``). RTL assertions fail any
 bench run in which they fire.
@@ -187,4 +187,25 @@ bench run in which they fire.
        SS and FF.
      - the ECO stage of the closure build and of the release run (run records
        "Closure of hold, clock slew and static drop" and "Release run")
-
+   * - DR-21
+     - With the home cell's bit forced, some next-cell table entries can hold
+       only one value. Synthesis drops their flops as constants, while the RTL
+       registers have no reset, so the RTL comparison from matching start
+       states sees their unloaded values reach the stream's ``following`` and
+       ``request`` fields, and the block cannot be signed off.
+     - high
+     - The entries and bits that the forced bit fixes are written as constants
+       in the RTL; only the bits that a search can change are registers.
+     - the RTL comparison in the whole sign-off run of the release build
+       (run record "Release 1.0")
+   * - DR-22
+     - Two builds of one commit give different layouts, because synthesis
+       numbers its wires and cells in an order that changes from run to run.
+       The committed views then differ from those of any new build by more
+       than sign-off allows, so no clean build can pass.
+     - high
+     - Synthesis sorts the design objects by name before it numbers them and
+       before it writes the netlist.
+     - two syntheses and two placements of one commit compared byte for byte,
+       and the committed views against a clean build (run record
+       "Release 1.0")

@@ -7,10 +7,11 @@ page gives what you need to place the block, connect its supply and time it at
 the chip level. The ports and registers themselves are described in
 :doc:`interface`.
 
-The figures on this page come from the final database of the release build
-(run record "Release 1.0"), which ``make signoff`` built from an empty build
-folder at commit 0aa2eb1 (``6_final.odb``, sha256 ``1281398687c4``). Three runs
-on it are quoted, and each table names its own:
+The figures on this page come from the final database of release 1.0 (run
+record "Release 1.0"), which ``make signoff`` built from an empty build folder
+at commit f0d3a73 (``6_final.odb``, sha256 ``1281398687c4``). A clean build of
+commit 0aa2eb1, whose flow inputs are the same, gave a byte-equal database.
+Three runs on it are quoted, and each table names its own:
 
 .. list-table::
    :header-rows: 1
@@ -19,15 +20,14 @@ on it are quoted, and each table names its own:
      - What it is
    * - views run
      - ``make views`` on that database, in the same ``make signoff``; its
-       abstract and timing models are the ones committed under ``views/``
+       abstract and timing models equal the ones committed under ``views/``
    * - sign-off run
-     - the whole sign-off run on that database, at commit 2dbe451, which
-       commits the views run's abstract and timing models
+     - the whole sign-off run on that database, in the same ``make signoff``
    * - port run
-     - ``make port-slack`` on that database, which times each corner in an
-       OpenROAD session of its own with the SPEF and the ``func`` constraints
-       on the built tree, and reports the worst path from or to each group of
-       ports
+     - ``make port-slack`` on the byte-equal database of the 0aa2eb1 build,
+       which times each corner in an OpenROAD session of its own with the
+       SPEF and the ``func`` constraints on the built tree, and reports the
+       worst path from or to each group of ports
 
 Figures that rest on the RAMs' typical-only Liberty view are marked as
 estimates.
@@ -40,10 +40,10 @@ Views
 two timing models into ``views/`` in the repository, and sign-off checks that
 the committed copies equal a fresh build. Run it, and commit ``views/``,
 whenever the final database changes. The committed models are those of the
-release build. Synthesis gives the same netlist on every run since commit
-c247e37, but the later stages have not been shown to repeat exactly (see the
-run record "Release 1.0"), so a build elsewhere may give models that differ
-from the committed ones.
+release 1.0 build. Two clean builds on one machine at 8 threads gave
+byte-equal final databases and views (see the run record "Release 1.0"). A
+build at another thread count or on another machine was not tried and may give
+models that differ from the committed ones.
 
 .. list-table::
    :header-rows: 1

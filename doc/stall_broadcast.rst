@@ -43,9 +43,9 @@ a port, so no figure here rests on the RAMs' typical-only timing model.
 
 The tables are written by ``scripts/stall_report.tcl`` (``make stall-report``)
 and copied here unchanged. They come from the final database of the release
-run, built by ``make signoff`` from an empty build folder at commit c5321a7
-(``6_final.odb``, sha256 ``767b80f769c7``, with its ``6_final.spef``), in the
-same ``make signoff``.
+1.0 build, built by ``make signoff`` from an empty build folder at commit
+f0d3a73 (``6_final.odb``, sha256 ``1281398687c4``, with its ``6_final.spef``),
+in the same ``make signoff``.
 
 Fanout and depth
 ----------------
@@ -68,8 +68,8 @@ Fanout and depth
      - 2
      - 52
      - 0
-     - 41
-     - 4
+     - 47
+     - 5
      - 17
    * - lane 0 stream stall
      - 4
@@ -96,7 +96,7 @@ Fanout and depth
      - 29
      - 0
      - 13
-     - 4
+     - 3
      - 13
    * - lane 1 stream stall
      - 4
@@ -131,16 +131,16 @@ Fanout and depth
      - 0
      - 519
      - 0
-     - 22
-     - 8
-     - 25
+     - 23
+     - 7
+     - 26
    * - lane 1 S0 record
      - 64
      - 519
      - 0
      - 519
      - 0
-     - 21
+     - 20
      - 7
      - 25
 
@@ -158,79 +158,79 @@ Slack by corner
      - Hold TT (ps)
      - Hold FF (ps)
    * - sequencer stall
-     - 140.7
-     - 371.5
-     - 496.6
-     - 137.5
-     - 91.9
-     - 66.7
+     - 146.7
+     - 370.2
+     - 495.0
+     - 138.6
+     - 89.4
+     - 62.8
    * - lane 0 stream stall
-     - 547.8
-     - 654.4
-     - 714.7
-     - 91.8
-     - 60.6
-     - 41.6
+     - 534.1
+     - 646.0
+     - 709.8
+     - 120.0
+     - 80.0
+     - 57.5
    * - lane 0 slot stall
-     - 314.3
-     - 491.7
-     - 593.9
-     - 109.9
-     - 78.1
-     - 60.4
+     - 313.6
+     - 488.5
+     - 586.5
+     - 105.3
+     - 76.6
+     - 61.8
    * - lane 0 front stall
-     - 257.6
-     - 453.0
-     - 560.8
-     - 97.6
-     - 66.1
-     - 46.3
+     - 176.4
+     - 396.4
+     - 519.3
+     - 100.2
+     - 69.9
+     - 50.3
    * - lane 1 stream stall
-     - 542.0
-     - 647.1
-     - 706.8
-     - 133.0
-     - 88.9
-     - 63.7
+     - 534.9
+     - 643.8
+     - 704.2
+     - 119.3
+     - 79.2
+     - 56.6
    * - lane 1 slot stall
-     - 391.7
-     - 540.5
-     - 623.6
-     - 95.9
-     - 64.8
-     - 49.0
+     - 378.6
+     - 537.2
+     - 627.5
+     - 104.9
+     - 70.1
+     - 50.8
    * - lane 1 front stall
-     - 180.3
-     - 397.6
-     - 519.1
-     - 124.1
-     - 92.1
-     - 72.0
+     - 140.1
+     - 373.5
+     - 505.7
+     - 120.7
+     - 85.6
+     - 66.3
    * - lane 0 S0 record
-     - 61.0
-     - 310.0
-     - 448.9
-     - 63.9
-     - 44.6
-     - 29.5
+     - 89.1
+     - 335.3
+     - 469.9
+     - 32.0
+     - 22.1
+     - 11.2
    * - lane 1 S0 record
-     - 54.7
-     - 300.2
-     - 430.9
-     - 39.3
-     - 23.8
-     - 12.1
+     - 89.4
+     - 329.8
+     - 459.6
+     - 48.5
+     - 32.2
+     - 18.2
 
 Reading the tables
 ------------------
 
-The slow corner binds setup. The worst copy there is lane 1's stream
-broadcast, with 54.7 ps of slack: each of its 64 bits reaches the lane's 7
-slots and its lane front through up to 7 buffers and 25 cells, on nets of at
-most 21 loads. Lane 0's copy keeps 61.0 ps. The stall copies keep at least
-140.7 ps (the sequencer's copy, whose widest net has 41 loads), and no stall
-net has more loads than that.
+The slow corner binds setup. The worst copies there are the two stream
+broadcasts, with 89.1 ps (lane 0) and 89.4 ps (lane 1) of slack: each of their
+64 bits reaches the lane's slots and its lane front through up to 7 buffers and
+26 cells, on nets of at most 23 loads. The stall copies keep at least 140.1 ps
+(lane 1's front copy). The sequencer's copy has the widest stall net, with 47
+loads, and keeps 146.7 ps.
 
 The fast corner binds hold. Every copy meets hold at every corner, the least
-being 12.1 ps on lane 1's stream broadcast at FF. The scan paths that leave
+being 11.2 ps on lane 0's stream broadcast at FF. The scan paths that leave
 these registers are not counted here; they meet hold in the same sign-off run.

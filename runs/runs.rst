@@ -118,3 +118,33 @@ the standard-cell area without taps, fill and macros.
      - 0
      - 0
      - 10,098
+   * - :doc:`2026-12-22-release-1.0` (build 1)
+     - 87e1f8f
+     - global route, stopped in detailed routing
+     - 73,576
+     - +7.7
+     - 0
+     - +6.0
+     - 
+     - 
+     - 10,112
+   * - :doc:`2026-12-22-release-1.0` (build 2)
+     - 0aa2eb1, sign-off at 2dbe451
+     - whole sign-off run
+     - 74,202
+     - +30.9
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 10,169
+   * - :doc:`2026-12-22-release-1.0` (build 3)
+     - f0d3a73
+     - whole sign-off run
+     - 74,202
+     - +30.9
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 10,169
