@@ -421,13 +421,146 @@ Clock tree
 ~~~~~~~~~~
 
 Each clock gets one tree, built with the clock gates and the registers as its
-sinks. Every clock gate is an ICGx1 that drives the root buffer of a small tree
-of its own, so no gated register hangs on a gate directly. Registers behind a
-gate sit one stage deeper than free-running ones, so after the tree is built
-the free registers are moved behind buffers, in rounds, until each leaf lies
-within 12 ps of the median arrival of the gated registers. Clock wires are
-estimated on M5, the layer the tree uses. The constraints are read again after
-the tree, so that the port budgets count from its mean arrival.
+sinks, without the tree builder's dummy loads. The stage then works on the tree
+in this order:
+
+#. Each RAM is hung on the tree through a driver of its own (see below), ahead
+   of the balancing, because its driver loads the tree net above many
+   registers.
+#. A gate whose own tree has three levels of buffers drives the second level
+   itself, and its root buffer is removed.
+#. Below each gate, two leaves of one parent merge, nearest first, while the
+   merged leaf holds at most 24 registers within 40 um.
+#. Each gate is sized up, within ICGx1 to ICGx8DC, while its output slew
+   exceeds 25 ps at the slow corner.
+#. A gated group that is 24 ps or more ahead of the 90th percentile of the
+   groups gets a BUFx4 in front of its gate, one more a round.
+#. The free-running registers of each leaf are moved behind a chain of buffers,
+   one more a round, until the leaf lies within 12 ps of the median arrival of
+   the gated registers. The last stage of a chain is a BUFx4 and the stages
+   before it are BUFx2.
+#. Each RAM is aimed again at its launching registers and adjusted.
+#. Clock pins over the slew bound are repaired (see below).
+#. The scan chains are stitched again along the tree (see `Modes and scan`_).
+
+Clock wires are estimated on M5, the layer the tree uses. The constraints are
+read again after the tree, so that the port budgets count from its mean
+arrival.
+
+Breakdown of the release 1.0 tree
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make clock-breakdown`` (``scripts/clock_breakdown.tcl``) splits the clock
+network, the register clock arrivals and the hold buffers of a database into
+their parts, one corner a session, and adds the power of each part from the
+sign-off run's power table. The figures below were taken on the final database
+of the release 1.0 build (``make signoff`` from an empty build folder at commit
+f0d3a73), with its extracted parasitics. Arrivals are taken midway between the
+early and the late arrival at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Power (mW)
+   * - tree buffers (1,184 BUFx12f, 57 BUFx8)
+     - 1,241
+     - 4.47
+   * - clock gates (ICGx1)
+     - 105
+     - 0.11
+   * - balance chains before the free-running registers (BUFx4)
+     - 227
+     - 0.95
+   * - RAM drivers and their delay buffers
+     - 16
+     - 0.19
+   * - dummy loads of the tree builder
+     - 784
+     - 0.49
+   * - hold buffers
+     - 7,751
+     - 0.49
+   * - registers
+     - 10,152
+     - 6.87
+   * - other logic
+     -
+     - 9.71
+
+The standard cells drew 23.29 mW in all, as in the sign-off report, and the
+clock network 6.21 mW of it.
+
+Of the 10,063 ``clk`` registers, 9,144 sit behind one of 105 clock gates and
+919 run free. The gated registers' clock passes four tree buffers, the gate
+and two or three buffers of the gate's own tree. The free-running ones pass
+the four tree buffers and a chain of three to five balance buffers. The skew of
+86.0 ps (213.1 to 299.0 ps) splits as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Spread (ps)
+     - Cause
+   * - arrival at the gates' clock pins
+     - 146.7 to 191.9
+     - the tree builder balances the gates as sinks and not the registers
+       behind them
+   * - gate to its registers
+     - 43.8 to 85.2
+     - 2,004 registers sit behind three levels of buffers, the rest behind two
+   * - gated group means
+     - 214.5 to 291.5
+     - both of the above; within a group at most 18.0 ps
+   * - free-running registers
+     - 255.8 to 299.0
+     - 3, 4 and 5 balance buffers (means 265.5, 277.4 and 287.7 ps), each
+       about 25 ps, against a step of 12 ps
+   * - leaves
+     - within a leaf at most 7.4
+     - 1,012 leaves of 1 to 22 registers, median 9
+   * - registers below a tree net that drives a RAM
+     - mean 281.0 against 265.3
+     - each RAM driver loads a tree leaf shared by 4,274 registers
+   * - RAMs against their launching registers
+     - 3.1 ps late to 20.1 ps early
+     - the intended lead is 15 ps
+
+The earliest register (``u_config_registers.response_data[3]``, 213.1 ps) sits
+behind the response gate, whose tree has two levels. The latest
+(``u_sequencer.neighbor_select[188]``, 299.0 ps) runs free behind five balance
+buffers. Insertion delay is the mean, 272.0 ps.
+
+The hold buffers were counted by the endpoint with the least hold slack below
+each chain of them, at the fast corner, and by the clock groups of that
+endpoint's worst path. A clock group is the gate nearest above a register, or
+the tree net above its balance chain for a free-running one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint class
+     - Hold buffers
+     - Launch and capture groups
+   * - scan inputs
+     - 5,844
+     - 5,052 between two gates, 487 gated to free, 291 between free leaves or
+       free to gated, 10 within one gate, 4 from a RAM
+   * - register data inputs
+     - 1,308
+     - 713 from input ports, 532 between two gates, 63 others
+   * - RAM inputs
+     - 599
+     - all from the registers that launch into the RAMs
+
+Most hold buffers therefore sat on scan hops between clock groups, which the
+placement-band stitching made common. On those hops the capture clock arrived
+only 1.8 ps (median) after the launch clock at the fast corner. The hold miss
+came from the derates, which act on the whole of both clock paths once they
+part near the root, and from the 8 ps hold uncertainty, against a hop of a few
+microns. A hop within one leaf shares all but the last wire of its clock path.
 
 RAM clocks
 ^^^^^^^^^^

@@ -2,200 +2,13 @@
 
 source [file join [file dirname [info script]] lib.tcl]
 source [file join [file dirname [info script]] report.tcl]
+source [file join [file dirname [info script]] clock_lib.tcl]
+source [file join [file dirname [info script]] scan.tcl]
 source [file join [file dirname [info script]] $flow_design clock.tcl]
 set stage_start [clock seconds]
 
 open_stage $flow_build/3_place.odb
 set block [ord::get_db_block]
-
-# List the nets below a clock root, through buffers, and through clock gates if asked
-proc tree_nets {root {through_gates 0}} {
-  set nets {}
-  set queue [list $root]
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    lappend nets $net
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set name [[$inst getMaster] getName]
-      if {![regexp {^BUF} $name] && !($through_gates && [string match ICG* $name])} {
-        continue
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend queue [$output getNet]
-        }
-      }
-    }
-  }
-  return $nets
-}
-
-# Find the free-running register sinks on each net of a tree
-proc tree_leaves {root} {
-  set leaves {}
-  foreach net [tree_nets $root] {
-    set sinks {}
-    foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {[$iterm isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]]} {
-        lappend sinks $iterm
-      }
-    }
-    if {[llength $sinks]} {
-      lappend leaves [list $net $sinks]
-    }
-  }
-  return $leaves
-}
-
-# Find the pin that drives a net
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-# Name a pin or a net for the timer
-proc sta_pin {iterm} {
-  return [get_pins "[string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
-}
-
-proc sta_net {net} {
-  return [get_nets [string map {\\ ""} [$net getName]]]
-}
-
-# Latest rising clock arrival at a pin, in ps
-proc clock_arrival {pin} {
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-  return [sta::time_sta_ui [$path arrival]]
-}
-
-# Mean clock arrival at the registers that launch into a RAM
-proc launch_arrival {inst} {
-  set inputs {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend inputs [sta_pin $iterm]
-    }
-  }
-  set times {}
-  foreach start [get_fanin -to $inputs -startpoints_only -flat] {
-    if {![$start is_top_level_port] && [get_property $start is_register_clock]} {
-      lappend times [clock_arrival $start]
-    }
-  }
-  if {![llength $times]} {
-    error "cts: no register launches into [$inst getName]"
-  }
-  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-}
-
-# Measure the distance between two pins along the axes, in um
-proc distance {from to} {
-  lassign [$from getAvgXY] found x1 y1
-  lassign [$to getAvgXY] found x2 y2
-  return [ord::dbu_to_microns [expr {abs($x1 - $x2) + abs($y1 - $y2)}]]
-}
-
-# Find the mean position of some pins, in um
-proc centroid {iterms} {
-  set xs 0
-  set ys 0
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found x y
-    incr xs $x
-    incr ys $y
-  }
-  set count [llength $iterms]
-  return [list [ord::dbu_to_microns [expr {$xs / $count}]] [ord::dbu_to_microns [expr {$ys / $count}]]]
-}
-
-# Choose the latest net within reach of a pin that arrives a stage ahead of a target,
-# or else the nearest one that does
-proc ram_net {nets target stage iterm reach} {
-  set chosen {}
-  set latest -Inf
-  set nearest {}
-  set nearest_distance Inf
-  foreach net $nets {
-    set driver [net_driver $net]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set arrival [clock_arrival [sta_pin $driver]]
-    if {$arrival + $stage > $target} {
-      continue
-    }
-    set gap [distance $driver $iterm]
-    if {$gap <= $reach && $arrival > $latest} {
-      set chosen [list $net $arrival]
-      set latest $arrival
-    }
-    if {$gap < $nearest_distance} {
-      set nearest [list $net $arrival]
-      set nearest_distance $gap
-    }
-  }
-  if {![llength $chosen]} {
-    set chosen $nearest
-  }
-  if {![llength $chosen]} {
-    error "cts: no tree net arrives early enough for [[$iterm getInst] getName]"
-  }
-  return $chosen
-}
-
-# List the clock nets whose register or RAM clock pins exceed a slew limit
-proc slow_clock_nets {ports limit} {
-  set block [ord::get_db_block]
-  set found {}
-  foreach port $ports {
-    foreach net [tree_nets [[$block findBTerm $port] getNet] 1] {
-      set sinks {}
-      set slow {}
-      foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {[$iterm isInputSignal] && ([$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]]))} {
-          lappend sinks $iterm
-          if {[get_property [sta_pin $iterm] slew_max] > $limit} {
-            lappend slow $iterm
-          }
-        }
-      }
-      if {[llength $slow]} {
-        lappend found [list $port $net $sinks $slow]
-      }
-    }
-  }
-  return $found
-}
-
-# Put a new clock buffer between a net and some of its loads
-# Edits go through the database and are followed by a fresh estimate, because the
-# estimator loses track of nets edited in the database between its own edits.
-proc add_clock_buffer {master name input loads location} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
-  set output [odb::dbNet_create $block ${name}_net]
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm Y] connect $output
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $output
-  }
-  lassign $location x y
-  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-  $buffer setPlacementStatus PLACED
-  return $buffer
-}
 
 # Take the RAM clock pins off the clock nets
 # The tree builder clusters a RAM clock pin, forty times the load of a flop's, into a
@@ -220,7 +33,7 @@ set step_start [clock seconds]
 repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter -no_insertion_delay -repair_clock_nets
+  -sink_clustering_max_diameter $clock_cluster_diameter -no_insertion_delay -repair_clock_nets -dont_use_dummy_load
 step_done "clock tree synthesis" $step_start
 
 # Keep the nets of the trees as built, where the RAMs will hang
@@ -228,6 +41,272 @@ set trunks {}
 foreach port $clock_ports {
   dict set trunks $port [tree_nets [[$block findBTerm $port] getNet]]
 }
+
+# Hang each RAM on the tree as built, ahead of the registers that launch into it
+# A RAM gets a driver of its own on the latest tree net within reach that leaves room for
+# that driver. The RAMs hang before the gates and free sinks are balanced, because their
+# drivers load the tree nets above many registers. Once the registers are balanced, a
+# RAM that comes out late moves to an earlier net, with the delay it was seen to add, and
+# one that comes out a step early gets a delay buffer in front of its driver, in rounds.
+set step_start [clock seconds]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+worst_slack -max
+set rams {}
+foreach entry $ram_clocks {
+  lassign $entry port iterm
+  set target [expr {[launch_arrival [$iterm getInst]] - $clock_ram_lead}]
+  lassign [$iterm getAvgXY] found x y
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  lappend rams [list $port $iterm $target $location [ram_net [dict get $trunks $port] $target $clock_ram_stage $iterm $clock_ram_reach]]
+}
+set heads {}
+foreach ram $rams {
+  lassign $ram port iterm target location chosen
+  set buffer [add_clock_buffer $clock_ram_buffer ${port}_ram_[incr ::clock_cells_added] [lindex $chosen 0] [list $iterm] $location]
+  lappend heads [$buffer findITerm A]
+}
+step_done "RAM drivers" $step_start
+
+set step_start [clock seconds]
+
+# Take the root buffer out of the deepest trees below the gates
+# The tree builder gives a gate of more than about a hundred registers three levels of
+# buffers and the others two, and those groups then arrive 20 ps after the rest. The gate
+# drives the second level itself instead, sized for it below.
+proc buffer_depth {net} {
+  set depth 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      set depth [expr {max($depth, 1 + [buffer_depth [[[$iterm getInst] findITerm Y] getNet]])}]
+    }
+  }
+  return $depth
+}
+
+set collapsed 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || [buffer_depth $gated] <= $clock_gate_depth} {
+    continue
+  }
+  set buffer [[lindex $loads 0] getInst]
+  if {![regexp {^BUF} [[$buffer getMaster] getName]]} {
+    continue
+  }
+  set below [[$buffer findITerm Y] getNet]
+  foreach iterm [$below getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $gated
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $below
+  incr collapsed
+}
+puts "cts: $collapsed clock gates drive the second level of their trees"
+
+# Merge neighbouring leaves below each clock gate
+# The tree builder gives a gate's tree about nine registers a leaf, half what a leaf
+# buffer can drive, and the leaf buffers draw most of the tree's power. Two leaves of one
+# parent merge, nearest centroids first, while the merged leaf holds at most a leaf's
+# worth of registers within the cluster diameter, and the buffer kept moves to its centre.
+proc leaf_sinks {buffer} {
+  set sinks {}
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+      return {}
+    }
+    lappend sinks $iterm
+  }
+  return $sinks
+}
+
+proc span {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+set merged 0
+set leaf_count 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach parent [tree_nets [[$inst findITerm GCLK] getNet]] {
+    set leaves {}
+    foreach iterm [$parent getITerms] {
+      set buffer [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^BUF} [[$buffer getMaster] getName]]} {
+        set sinks [leaf_sinks $buffer]
+        if {[llength $sinks]} {
+          lappend leaves [list $buffer $sinks]
+        }
+      }
+    }
+    while {[llength $leaves] > 1} {
+      set best ""
+      set best_distance Inf
+      for {set first 0} {$first < [llength $leaves]} {incr first} {
+        for {set second [expr {$first + 1}]} {$second < [llength $leaves]} {incr second} {
+          set sinks [concat [lindex $leaves $first 1] [lindex $leaves $second 1]]
+          if {[llength $sinks] > $clock_leaf_size || [span $sinks] > $clock_cluster_diameter} {
+            continue
+          }
+          lassign [centroid [lindex $leaves $first 1]] x1 y1
+          lassign [centroid [lindex $leaves $second 1]] x2 y2
+          set distance [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+          if {$distance < $best_distance} {
+            set best [list $first $second]
+            set best_distance $distance
+          }
+        }
+      }
+      if {$best eq ""} {
+        break
+      }
+      lassign $best first second
+      lassign [lindex $leaves $first] kept kept_sinks
+      lassign [lindex $leaves $second] gone gone_sinks
+      set net [[$kept findITerm Y] getNet]
+      foreach iterm $gone_sinks {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      set gone_net [[$gone findITerm Y] getNet]
+      odb::dbInst_destroy $gone
+      odb::dbNet_destroy $gone_net
+      set sinks [concat $kept_sinks $gone_sinks]
+      lassign [centroid $sinks] x y
+      $kept setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+      set leaves [lreplace [lreplace $leaves $second $second] $first $first [list $kept $sinks]]
+      incr merged
+    }
+    incr leaf_count [llength $leaves]
+  }
+}
+puts "cts: $merged leaves merged below the clock gates, $leaf_count left"
+
+# Size each clock gate for its load, one size up a round
+set_propagated_clock [all_clocks]
+for {set round 1} {$round <= [llength $clock_gate_sizes]} {incr round} {
+  estimate_parasitics -placement
+  worst_slack -max
+  set resized 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match ICG* $master]} {
+      continue
+    }
+    set larger [next_size $master $clock_gate_sizes]
+    if {$larger ne "" && [get_property [sta_pin [$inst findITerm GCLK]] slew_max] > $clock_gate_slew} {
+      $inst swapMaster [[ord::get_db] findMaster $larger]
+      incr resized
+    }
+  }
+  puts "cts: gate sizing round $round, $resized gates sized up"
+  if {!$resized} {
+    break
+  }
+}
+set sizes {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    dict incr sizes [[$inst getMaster] getName]
+  }
+}
+puts "cts: clock gates [join [lmap {master count} $sizes {format "%d %s" $count $master}] {, }]"
+
+# Delay the early gated groups
+# The tree builder balances the gates as sinks, not the registers behind them, and in the
+# release 1.0 build the gated groups spread from 214 to 291 ps at the slow corner after
+# routing, 45 ps of it at the gates' clock pins and 41 ps in the trees below them. A group
+# a step or more ahead of the target gets a delay buffer in front of its gate, one more a
+# round. The target is a high percentile of the groups, so that a few late groups do not
+# set the insertion delay of all the others.
+proc gate_groups {block port} {
+  set groups {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    if {[lsearch [tree_nets [[$block findBTerm $port] getNet] 1] [$clock getNet]] < 0} {
+      continue
+    }
+    set times {}
+    foreach net [tree_nets [[$inst findITerm GCLK] getNet]] {
+      foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && ![$master isBlock] && [$master isSequential] && ![string match ICG* [$master getName]]} {
+          lappend times [clock_arrival [sta_pin $iterm]]
+        }
+      }
+    }
+    if {[llength $times]} {
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      lappend groups [list $inst $mean [expr {$mean - [clock_arrival [sta_pin $clock]]}]]
+    }
+  }
+  return $groups
+}
+
+foreach port $clock_ports {
+  for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
+    estimate_parasitics -placement
+    worst_slack -max
+    set groups [gate_groups $block $port]
+    if {![llength $groups]} {
+      break
+    }
+    set means [lsort -real [lmap group $groups {lindex $group 1}]]
+    set target [lindex $means [expr {int(floor($clock_gate_percentile * ([llength $means] - 1)))}]]
+    if {$round == 1} {
+      foreach group [lrange [lsort -real -decreasing -index 1 $groups] 0 4] {
+        lassign $group inst mean below
+        puts [format "cts: late group %s %s at %.1f ps, %.1f ps below its gate's clock pin" \
+          [$inst getName] [[$inst getMaster] getName] $mean $below]
+      }
+    }
+    set delayed 0
+    foreach group $groups {
+      lassign $group inst mean below
+      set clock [$inst findITerm CLK]
+      if {$target - $mean >= $clock_gate_step} {
+        lassign [$clock getAvgXY] found x y
+        add_clock_buffer $clock_balance_buffer ${port}_gate_delay_[incr ::clock_cells_added] [$clock getNet] [list $clock] \
+          [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        incr delayed
+      }
+    }
+    puts [format "cts: %s gate round %d, groups %.1f to %.1f ps, target %.1f ps, %d delayed" \
+      $port $round [lindex $means 0] [lindex $means end] $target $delayed]
+    if {!$delayed} {
+      break
+    }
+  }
+}
+step_done "clock gates" $step_start
 
 # Delay the free-running sinks to the latency of the gated registers
 # Nearly every register sits behind a clock gate and its own small tree, so the registers
@@ -274,6 +353,18 @@ foreach port $clock_ports {
       lset groups $index [list [[lindex $sinks 0] getNet] $sinks]
       incr inserted
     }
+
+    # Shrink the chain stages that drive only the next stage
+    set chain_master [[ord::get_db] findMaster $clock_chain_buffer]
+    foreach inst [$block getInsts] {
+      if {![string match ${port}_balance_buffer* [$inst getName]] || [$inst getMaster] eq $chain_master} {
+        continue
+      }
+      set loads [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      if {[llength $loads] == 1 && [string match ${port}_balance_buffer* [[[lindex $loads 0] getInst] getName]]} {
+        $inst swapMaster $chain_master
+      }
+    }
     puts "cts: $port balance round $round, $inserted buffers"
     if {!$inserted} {
       break
@@ -284,28 +375,14 @@ foreach port $clock_ports {
 }
 step_done "clock balancing" $step_start
 
-# Hang each RAM on the tree as built, ahead of the registers that launch into it
-# A RAM gets a driver of its own on the latest tree net within reach that leaves room for
-# that driver. A RAM that comes out late moves to an earlier net, with the delay it was
-# seen to add, and one that comes out a step early gets a delay buffer in front of its
-# driver, in rounds.
+# Aim each RAM again at its launching registers as balanced, then adjust in rounds
 set step_start [clock seconds]
-set rams {}
-set added 0
-foreach entry $ram_clocks {
-  lassign $entry port iterm
-  set target [expr {[launch_arrival [$iterm getInst]] - $clock_ram_lead}]
-  lassign [$iterm getAvgXY] found x y
-  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-  lappend rams [list $port $iterm $target $location [ram_net [dict get $trunks $port] $target $clock_ram_stage $iterm $clock_ram_reach]]
+estimate_parasitics -placement
+worst_slack -max
+for {set index 0} {$index < [llength $rams]} {incr index} {
+  set iterm [lindex $rams $index 1]
+  lset rams $index 2 [expr {[launch_arrival [$iterm getInst]] - $clock_ram_lead}]
 }
-set heads {}
-foreach ram $rams {
-  lassign $ram port iterm target location chosen
-  set buffer [add_clock_buffer $clock_ram_buffer ${port}_ram_[incr added] [lindex $chosen 0] [list $iterm] $location]
-  lappend heads [$buffer findITerm A]
-}
-
 for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
   estimate_parasitics -placement
   worst_slack -max
@@ -331,7 +408,7 @@ for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
   foreach index $early {
     lassign [lindex $rams $index] port iterm target location
     set head [lindex $heads $index]
-    set buffer [add_clock_buffer $clock_balance_buffer ${port}_ram_delay_[incr added] [$head getNet] [list $head] $location]
+    set buffer [add_clock_buffer $clock_balance_buffer ${port}_ram_delay_[incr ::clock_cells_added] [$head getNet] [list $head] $location]
     lset heads $index [$buffer findITerm A]
   }
   puts "cts: RAM round $round, [expr {[llength $moves] / 2}] moved to an earlier net, [llength $early] delay buffers"
@@ -347,54 +424,22 @@ foreach ram $rams {
 step_done "RAM clocks" $step_start
 
 # Hold the clock pins of registers and RAMs to the slew limit
-# A driver over the limit is sized up within the tree's buffers first. A buffer already at
-# the largest gets a twin, fed from its own input, that takes the slow pins (the farther
-# half, if all are slow), so that no pin gains a stage. A buffer fed by a clock gate, and a
-# clock gate itself, get a buffer in front of those pins instead. The gates cannot take
-# another load and are not sized, because ICGx1 is the only size the bench has a model of.
 set step_start [clock seconds]
-set largest [lindex $clock_buffers end]
 for {set round 1} {$round <= $clock_slew_rounds} {incr round} {
   estimate_parasitics -placement
   worst_slack -max
-  set repairs [slow_clock_nets $clock_ports $clock_slew_limit]
-  set slow_pins [tcl::mathop::+ 0 {*}[lmap repair $repairs {llength [lindex $repair 3]}]]
-
-  set resized 0
-  set split 0
-  foreach repair $repairs {
-    lassign $repair port net sinks slow
-    set inst [[net_driver $net] getInst]
-    set master [[$inst getMaster] getName]
-    set size [lsearch $clock_buffers $master]
-    if {$size >= 0 && $master ne $largest} {
-      $inst swapMaster [[ord::get_db] findMaster [lindex $clock_buffers $size+1]]
-      incr resized
-      continue
-    }
-    if {[llength $slow] == [llength $sinks] && [llength $slow] > 1} {
-      set slow [lsort -real -decreasing -index 1 [lmap iterm $slow {list $iterm [distance [net_driver $net] $iterm]}]]
-      set slow [lmap pair [lrange $slow 0 [expr {[llength $slow] / 2 - 1}]] {lindex $pair 0}]
-    }
-    set twin 0
-    if {[regexp {^BUF} $master]} {
-      set input [[$inst findITerm A] getNet]
-      set feeder [net_driver $input]
-      set twin [expr {$feeder ne "NULL" && [regexp {^BUF} [[[$feeder getInst] getMaster] getName]]}]
-    }
-    if {$twin} {
-      add_clock_buffer $master ${port}_slew_[incr added] $input $slow [centroid $slow]
-    } else {
-      add_clock_buffer $largest ${port}_slew_[incr added] $net $slow [centroid $slow]
-    }
-    incr split
-  }
+  lassign [repair_clock_slew $clock_ports $clock_slew_limit $clock_buffers $clock_gate_sizes slew] slow_pins resized split
   puts "cts: slew round $round, $slow_pins clock pins over $clock_slew_limit ps, $resized drivers sized up, $split split"
   if {!$resized && !$split} {
     break
   }
 }
 step_done "clock slew" $step_start
+
+# Stitch the scan chains along the tree
+set step_start [clock seconds]
+restitch_scan_chains $scan_chains
+step_done "scan chains" $step_start
 
 # Legalize the tree buffers
 set step_start [clock seconds]

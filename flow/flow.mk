@@ -73,8 +73,8 @@ $(FLOW_BUILD)/reports/3_congestion.rpt: $(FLOW_BUILD)/stamps/congestion.sha
 
 congestion: $(FLOW_BUILD)/reports/3_congestion.rpt
 
-$(FLOW_BUILD)/stamps/cts.sha: $(FLOW_BUILD)/3_place.odb $(FLOW_SDC) $(FLOW_SETTINGS) flow/cts.tcl flow/report.tcl \
-  flow/$(FLOW_DESIGN)/clock.tcl flow-force
+$(FLOW_BUILD)/stamps/cts.sha: $(FLOW_BUILD)/3_place.odb $(FLOW_SDC) $(FLOW_SETTINGS) flow/cts.tcl flow/clock_lib.tcl flow/scan.tcl \
+  flow/report.tcl flow/$(FLOW_DESIGN)/clock.tcl flow-force
 	$(flow_stamp)
 
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/stamps/cts.sha
@@ -102,7 +102,7 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/stamps/route.sha
 	$(call flow_run,5_2_route,$(FLOW_OPENROAD) flow/route.tcl)
 
 $(FLOW_BUILD)/stamps/eco.sha: $(FLOW_BUILD)/5_route.odb $(FLOW_SDC) $(FLOW_SETTINGS) flow/report.tcl \
-  $(addprefix flow/$(FLOW_DESIGN)/,eco.tcl clock.tcl) flow-force
+  flow/clock_lib.tcl $(addprefix flow/$(FLOW_DESIGN)/,eco.tcl clock.tcl) flow-force
 	$(flow_stamp)
 
 $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/stamps/eco.sha

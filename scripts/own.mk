@@ -10,11 +10,11 @@ OWN_ENV := FLOW_HOME=$(or $(FLOW_HOME),/opt/orfs/flow) FLOW_DESIGN=$(or $(FLOW_D
   FLOW_BUILD=$(or $(FLOW_BUILD),build/plaice_ie) OWN_DATABASE=$(OWN_DATABASE) OWN_OUT=$(OWN_DIR) \
   OWN_SPEF=$(OWN_SPEF)
 OWN_OPENROAD := timeout $(OWN_TIMEOUT) openroad -exit -no_splash -no_init -threads $(OWN_THREADS)
-OWN_PROGRESS := awk '/^(scan-shift|xcheck|stall-report|check-targets|port-slack):|^(SCAN SHIFT|XCHECK) / { print; fflush() }'
+OWN_PROGRESS := awk '/^(scan-shift|xcheck|stall-report|check-targets|port-slack|clock-breakdown):|^(SCAN SHIFT|XCHECK) / { print; fflush() }'
 
-.PHONY: own-scripts scan-shift xcheck stall-report check-targets port-slack
+.PHONY: own-scripts scan-shift xcheck stall-report check-targets port-slack clock-breakdown
 
-own-scripts: scan-shift xcheck stall-report check-targets
+own-scripts: scan-shift xcheck stall-report check-targets clock-breakdown
 
 # Run one script with its log, printing progress lines only
 # $(1) is the log name, $(2) the command.
@@ -48,3 +48,10 @@ check-targets: $(OWN_DATABASE) $(OWN_SPEF)
 port-slack: $(OWN_DATABASE) $(OWN_SPEF)
 	$(call own_run,port-slack,for corner in SS TT FF; do \
 	  $(OWN_ENV) PORT_SLACK_CORNER=$$corner $(OWN_OPENROAD) scripts/port_slack.tcl || exit 1; done)
+
+# Clock network, arrivals and hold buffers by class, at the slow and the fast corner
+# The power by role comes from the sign-off run's table of power by instance.
+OWN_POWER_TABLE ?= build/signoff/plaice_ie/power/instances.tsv
+clock-breakdown: $(OWN_DATABASE) $(OWN_SPEF)
+	$(call own_run,clock-breakdown,for corner in SS FF; do \
+	  $(OWN_ENV) BREAKDOWN_CORNER=$$corner BREAKDOWN_POWER=$(OWN_POWER_TABLE) $(OWN_OPENROAD) scripts/clock_breakdown.tcl || exit 1; done)

@@ -11,8 +11,24 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_cluster_diameter 40
 
+# Leaves below the clock gates merge in pairs up to 24 registers within the cluster diameter
+set clock_leaf_size 24
+
+# Clock gates
+# A gate drives at most two levels of buffers, and is sized up while its output slew
+# exceeds 25 ps at the slow corner. A delay buffer adds about 25 ps there, so a group is
+# delayed until it is within a step of 24 ps of the 90th percentile of the groups.
+set clock_gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L \
+  ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+set clock_gate_depth 2
+set clock_gate_slew 25.0
+set clock_gate_percentile 0.9
+set clock_gate_step 24.0
+
 # Balance of the free-running sinks against the gated registers
+# A chain stage that drives only the next stage is a BUFx2, which draws less than a BUFx4.
 set clock_balance_buffer BUFx4_ASAP7_75t_L
+set clock_chain_buffer BUFx2_ASAP7_75t_L
 set clock_balance_step 12.0
 set clock_balance_rounds 8
 
@@ -46,3 +62,13 @@ set setup_margin 10
 set grt_setup_margin 0
 set hold_margin 6
 set ram_hold_margin 25
+
+# Clock pin slew after routing
+# On the release 1.0 build a register or RAM clock pin's typical slew was 0.65 to 0.955 of
+# its slow-corner slew: near 0.70 behind a BUFx4, but up to 0.955 behind a BUFx12f, whose
+# long wires set the edge alike at both corners (62.3 ps slow, 59.5 ps typical at
+# u_import.u_home_buffer.g_entry[0].data[25]). The routed ECO therefore holds every such
+# pin to 55 ps at the slow corner, at most 52.5 ps typical. On that build routing raised
+# the tree stage's estimate of the pins over 45 ps by up to 10.7%, so a tree stage limit
+# of 49.5 ps would keep them within the routed bound.
+set clock_slew_limit_routed 55.0

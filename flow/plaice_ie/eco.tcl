@@ -2,10 +2,12 @@
 
 source [file join [file dirname [info script]] .. lib.tcl]
 source [file join [file dirname [info script]] .. report.tcl]
+source [file join [file dirname [info script]] .. clock_lib.tcl]
 source [file join [file dirname [info script]] clock.tcl]
 set stage_start [clock seconds]
 set eco_scripts [list [file normalize [file join [file dirname [info script]] .. lib.tcl]] \
   [file normalize [file join [file dirname [info script]] .. report.tcl]] \
+  [file normalize [file join [file dirname [info script]] .. clock_lib.tcl]] \
   [file normalize [file join [file dirname [info script]] clock.tcl]]]
 
 # Rename every net that shares its name with an instance
@@ -38,6 +40,38 @@ proc net_pins {block} {
   return $pins
 }
 
+# Count the register and RAM clock pins over a slew bound, and name the worst of them all
+# A zero limit makes slow_clock_nets list every sink of the trees. A tree without sinks
+# or a pin without a slew stops the stage, since the count would then read as clean.
+proc slow_clock_pins {limit} {
+  set pins 0
+  set over 0
+  set worst 0
+  set worst_pin ""
+  foreach repair [slow_clock_nets $::clock_ports 0] {
+    foreach iterm [lindex $repair 2] {
+      set pin [sta_pin $iterm]
+      set slew [get_property $pin slew_max]
+      if {![string is double -strict $slew] || $slew <= 0} {
+        error "eco: no slew at [get_full_name $pin]"
+      }
+      incr pins
+      if {$slew > $limit} {
+        incr over
+      }
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+    }
+  }
+  if {!$pins} {
+    error "eco: no register or RAM clock pins below $::clock_ports"
+  }
+  puts [format "eco: %d register and RAM clock pins over %g ps, worst %.1f ps at %s" $over $limit $worst $worst_pin]
+  return $over
+}
+
 # Run commands in an openroad session of its own, with the procs of this script
 # A session's memory is not given back to the system until it ends, so the steps that
 # take the most run apart from this one, which keeps the repaired netlist.
@@ -47,7 +81,7 @@ proc run_session {args} {
     lappend lines [list source $script]
   }
   foreach name {hold_routed_nets release_held_nets set_aside_guides restore_guides \
-      route_unrouted_nets finish_eco rename_instance_nets} {
+      route_unrouted_nets finish_eco rename_instance_nets slow_clock_pins} {
     lappend lines [list proc $name [info args $name] [info body $name]]
   }
   lappend lines {*}$args
@@ -242,8 +276,9 @@ proc finish_eco {database} {
     }
   }
   set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-  if {[llength $failing] || $electrical} {
-    error "eco: [join $failing {, }] failing and $electrical slew or capacitance violations after the repair, $::flow_build/5_eco.odb not written"
+  set slow [slow_clock_pins $::clock_slew_limit_routed]
+  if {[llength $failing] || $electrical || $slow} {
+    error "eco: [join $failing {, }] failing, $electrical slew or capacitance violations and $slow clock pins over $::clock_slew_limit_routed ps after the repair, $::flow_build/5_eco.odb not written"
   }
   file rename -force $::flow_build/5_eco.odb.partial $::flow_build/5_eco.odb
   puts "flow: wrote $::flow_build/5_eco.odb"
@@ -278,13 +313,14 @@ foreach corner {slow fast} {
   }
 }
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-if {!$failing && !$electrical} {
+set slow [slow_clock_pins $clock_slew_limit_routed]
+if {!$failing && !$electrical && !$slow} {
   file copy -force $flow_build/5_route.odb $flow_build/5_eco.odb
   puts "eco: nothing to fix, wrote $flow_build/5_eco.odb unchanged"
   step_done eco $stage_start
   exit
 }
-puts "eco: $failing failing checks and $electrical slew or capacitance violations"
+puts "eco: $failing failing checks, $electrical slew or capacitance violations and $slow slow clock pins"
 
 remove_fillers
 set before [net_pins $block]
@@ -298,6 +334,18 @@ foreach inst [$block getInsts] {
 # resized cell and its nets can be found for rerouting.
 set step_start [clock seconds]
 global_route -start_incremental
+
+# Hold the clock pins to the routed bound ahead of the other repairs
+# Sizing keeps a net's extracted parasitics, and a split leaves the edited nets with none,
+# so rounds go on only while they size drivers alone. Routing then checks what is left.
+for {set round 1} {$round <= $clock_slew_rounds} {incr round} {
+  lassign [repair_clock_slew $clock_ports $clock_slew_limit_routed $clock_buffers $clock_gate_sizes eco_slew] slow_pins resized split
+  puts "eco: slew round $round, $slow_pins clock pins over $clock_slew_limit_routed ps, $resized drivers sized up, $split split"
+  if {$split || !$resized} {
+    break
+  }
+}
+
 repair_design
 repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_pin_swap -verbose
 repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -skip_pin_swap -verbose

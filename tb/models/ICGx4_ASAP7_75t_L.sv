@@ -1,0 +1,20 @@
+// Integrated clock gate, behavioral
+
+module ICGx4_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  // Hold the enable while the clock is high
+  always_latch begin
+    if (!CLK)
+      enable_latched = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
