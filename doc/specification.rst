@@ -651,22 +651,46 @@ clock pins above 35 ps by at most 9% (one pin by 16%, at 42 ps). A pin held to
 
 After the RAMs are hung, the stage measures every register and RAM clock pin at
 the slow corner and repairs each net that has a pin over the limit. A driver is
-sized up within BUFx4, BUFx8 and BUFx12f first. A BUFx12f gets a twin, fed from
-its own input and placed among the slow pins, that takes those pins (the
-farther half, if every pin is slow), so that no pin gains a stage. A clock
-gate, or a buffer fed by one, gets a BUFx12f in front of the slow pins instead.
-The gates are not sized, because ICGx1 is the only size the bench has a model
-of. You can find the clock pins still over the limit in the stage's log,
-counted once hold is repaired. In the trial 16 pins ended between 54 and 56.6
-ps at the slow corner, and 52.6 ps at most at the typical corner.
+sized up within BUFx4, BUFx8 and BUFx12f, or a clock gate within its sizes,
+first. A BUFx12f gets a twin, fed from its own input and placed among the slow
+pins, that takes those pins (the farther half, if every pin is slow), so that
+no pin gains a stage. A buffer fed by a clock gate, or a gate at ICGx8DC, gets
+a BUFx12f in front of the slow pins instead. You can find the clock pins still
+over the limit in the stage's log, counted once hold is repaired.
 
-The bound has little margin left. In the release 1.0 build 24 pins ended
-between 54 and 56.3 ps at the slow corner, and sign-off read 59.5 ps at the
-typical corner on ``u_import.u_home_buffer.g_entry[0].data[25]``, 0.5 ps under
-the limit and above the 59 ps derived here. The ratios and the routing growth
-above were measured on earlier databases and were not measured again on this
-one. A lower bound at the tree stage, or a second slew round after the routed
-ECO, would restore the margin.
+In the release 1.0 build 24 pins ended between 54 and 56.3 ps at the slow
+corner, and sign-off read 59.5 ps at the typical corner on
+``u_import.u_home_buffer.g_entry[0].data[25]``, 0.5 ps under the limit. The
+bound above rested on ratios measured on earlier databases, and nothing held
+the pins once they were routed.
+
+Clock pin slew after routing
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The routed ECO reads the extracted parasitics of the routed database, counts
+every register and RAM clock pin over 55 ps at the slow corner, and repairs
+those nets ahead of the other repairs, as the tree stage does. A resized driver
+keeps its net's extracted parasitics, so sizing rounds go on until a net is
+split. The changed nets are routed again with the hold buffers, and once the
+ECO's own extraction is read, the stage fails without writing its database if
+any pin is still over 55 ps. A pin over the bound is also a reason for the ECO
+to run at all.
+
+The bound was derived on the release 1.0 build, each corner in a session of
+its own, over all 10,162 register and RAM clock pins. Their typical slew was
+0.65 to 0.955 of their slow-corner slew (median 0.736). Behind a BUFx4 the
+ratio was near 0.70, but behind a BUFx12f it reached 0.955, because the long
+wire sets the edge almost alike at both corners (62.3 ps slow, 59.5 ps typical
+on the pin above). A pin held to 55 ps at the slow corner therefore stays at or
+below 52.5 ps at the typical corner. From the tree stage's estimate to the
+extracted final database, the pins over 45 ps grew by up to 10.7% (median 2%),
+so a tree-stage bound of 49.5 ps would keep them within the routed bound. The
+tree stage keeps its 54 ps, and the routed ECO repairs the rest.
+
+On a copy of the release 1.0 routed database, the stage found 61 pins over
+55 ps, sized three drivers up and split one net. After routing and extraction
+no pin was over 55 ps at the slow corner (worst 54.1 ps), and the worst at the
+typical corner read 46.0 ps, in a session of its own.
 
 The clock gates were not the cause of the earlier misses. Every pin over 60 ps
 in the signed-off database sat on a free-running leaf whose last balance buffer
@@ -801,6 +825,16 @@ chains on ``clk`` and one on ``cfg_clk`` (chain 8), and no chain crosses a
 domain or ends on a synchronizer's first stage. The scan ports stand in the
 RTL with the outputs tied low, and the flow stitches the chains. Clock gates are
 ICG cells behind a wrapper, with their test enable on ``scan_en``.
+
+Placement stitches the chains in bands across the core, so that the pins can be
+placed next to their logic. Once the clock tree is built, the tree stage
+stitches them again before hold repair. The flops of each clock are ordered by
+clock group (the gate above them, or the tree net above a free-running leaf's
+balance chain), the groups in bands of 21.6 um across the core, the leaves of a
+group and the flops of a leaf each by nearest neighbour, and each chain takes
+an equal run of that order. The chains keep their ports, the pads and the port
+buffers. In the release 1.0 tree, 5,844 hold buffers sat on scan hops between
+clock groups, because the two clocks of such a hop part near the root.
 
 Each scan input is padded with eight ``BUFx2`` cells at its pin during
 placement. The port budgets count from the register nearest the mean clock
