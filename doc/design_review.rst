@@ -4,7 +4,8 @@ plaice-ie design review
 The plan was reviewed before any design work, against the statement of work
 alone, by working concrete cases through it. A second reading of the plan
 later added the cases DR-11 to DR-15, the first whole sign-off run the
-cases DR-16 to DR-20, and the release runs the cases DR-21 and DR-22. Each row gives the failing case, its
+cases DR-16 to DR-20, the release runs the cases DR-21 and DR-22, and the
+reading of release 1.0 the cases DR-23 to DR-26. Each row gives the failing case, its
 severity, the change made, and the test or run that covers it. Bench runs are
 named by their plusargs (for example ``test=stalls``). RTL assertions fail any
 bench run in which they fire.
@@ -209,3 +210,44 @@ bench run in which they fire.
      - two syntheses and two placements of one commit compared byte for byte,
        and the committed views against a clean build (run record
        "Release 1.0")
+   * - DR-23
+     - The clock pin slew at the typical corner had 0.5 ps of margin in
+       release 1.0 (59.5 ps against 60), and the flow bounded it only in the
+       tree stage, on placement estimates.
+     - medium
+     - The routed ECO measures every register and RAM clock pin on the
+       extracted parasitics, repairs each net over 55 ps at the slow corner,
+       and fails if any pin is left over it. The bound comes from the
+       typical-to-slow ratios and routing growth measured on release 1.0.
+     - the ECO stage of the release 1.1 build, and sign-off's clock slew at
+       the typical corner (run record "Release 1.1")
+   * - DR-24
+     - About 7,750 hold buffers, a tenth of the cells, followed from an
+       86 ps skew and a 272 ps insertion delay on a 166 um core, and the
+       tree's power was never measured.
+     - medium
+     - The clock network, arrivals, hold buffers and power were broken into
+       their parts (``make clock-breakdown``). The tree stage drops the dummy
+       loads, hangs the RAMs before balancing, shortens the gates' deepest
+       trees, merges gate leaves, delays early gated groups and builds the
+       balance chains of BUFx2 behind a BUFx4.
+     - the tree-stage trials (run record "Clock tree and hold recovery") and
+       the release 1.1 build (run record "Release 1.1")
+   * - DR-25
+     - The clock gate size was fixed by the bench's set of models, not by
+       the load of the gated group.
+     - low
+     - Each gate is sized within ICGx1 to ICGx8DC by its output slew, and a
+       model for each added size stands beside the locked one.
+     - the tree stage's gate sizes in the release 1.1 build, the bench and
+       sign-off's netlist simulation on it (run record "Release 1.1")
+   * - DR-26
+     - The scan chains were stitched by placement bands across clock groups,
+       and the hold cost of the hops was never measured. In release 1.0,
+       5,844 hold buffers sat on scan inputs, 5,052 of them on hops between
+       two gates' groups.
+     - medium
+     - The tree stage stitches the chains again by clock group and leaf
+       before hold repair, keeping their ports and pads.
+     - the hold buffers by class in the release 1.1 build, and the scan
+       shift through every chain of its netlist (run record "Release 1.1")

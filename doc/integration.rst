@@ -7,11 +7,12 @@ page gives what you need to place the block, connect its supply and time it at
 the chip level. The ports and registers themselves are described in
 :doc:`interface`.
 
-The figures on this page come from the final database of release 1.0 (run
-record "Release 1.0"), which ``make signoff`` built from an empty build folder
-at commit f0d3a73 (``6_final.odb``, sha256 ``1281398687c4``). A clean build of
-commit 0aa2eb1, whose flow inputs are the same, gave a byte-equal database.
-Three runs on it are quoted, and each table names its own:
+The figures on this page come from the final database of release 1.1 (run
+record "Release 1.1"), which ``make signoff`` built from an empty build folder
+at commit bafb88b (``6_final.odb``, sha256 ``c01b59591127``). Release 1.1
+keeps the outline, the pins, the supply straps and the constraints of release
+1.0, but its clock tree is new, so the clock latencies and the hold margins
+below changed. Three runs on it are quoted, and each table names its own:
 
 .. list-table::
    :header-rows: 1
@@ -22,10 +23,9 @@ Three runs on it are quoted, and each table names its own:
      - ``make views`` on that database, in the same ``make signoff``; its
        abstract and timing models equal the ones committed under ``views/``
    * - sign-off run
-     - the whole sign-off run on that database, in the same ``make signoff``
+     - the whole sign-off run on that database, at commit b8d48bb
    * - port run
-     - ``make port-slack`` on the byte-equal database of the 0aa2eb1 build,
-       which times each corner in an OpenROAD session of its own with the
+     - ``make port-slack`` on that database, which times each corner in an OpenROAD session of its own with the
        SPEF and the ``func`` constraints on the built tree, and reports the
        worst path from or to each group of ports
 
@@ -40,10 +40,11 @@ Views
 two timing models into ``views/`` in the repository, and sign-off checks that
 the committed copies equal a fresh build. Run it, and commit ``views/``,
 whenever the final database changes. The committed models are those of the
-release 1.0 build. Two clean builds on one machine at 8 threads gave
-byte-equal final databases and views (see the run record "Release 1.0"). A
-build at another thread count or on another machine was not tried and may give
-models that differ from the committed ones.
+release 1.1 build. Two clean builds of release 1.0 on one machine at 8 threads
+gave byte-equal final databases and views (see the run record "Release 1.0"),
+and the tree stage of release 1.1 gave a byte-equal database at 4 and at 8
+threads. A build on another machine was not tried and may give models that
+differ from the committed ones.
 
 .. list-table::
    :header-rows: 1
@@ -240,15 +241,15 @@ after a short ``rst_n`` pulse.
    * - ``clk``
      - 941.176 ps
      - 5 ns
-     - 185.0 to 310.5 ps
-     - 118.4 to 187.1 ps
-     - 272.0 / 203.1 / 165.0 ps
+     - 204.5 to 302.7 ps
+     - 130.2 to 192.2 ps
+     - 271.6 / 203.1 / 165.0 ps
    * - ``cfg_clk``
      - 4 ns
      - 5 ns
-     - 97.7 to 128.6 ps
-     - 58.3 to 68.8 ps
-     - 114.4 / 84.1 / 67.0 ps
+     - 88.1 to 109.1 ps
+     - 53.3 to 61.9 ps
+     - 105.2 / 77.8 / 62.2 ps
 
 The latencies of the models (views run) are the models' minimum and maximum
 clock tree paths, from an ideal edge at the pin, over the rising and falling
@@ -257,8 +258,11 @@ SDC's port driver in front of the pin, and the port budgets count from the
 register nearest it. Balance the chip's tree so that this mean lines up with
 the registers of the block's neighbors, which means treating the block's clock
 pin as a sink with the mean arrival as its insertion delay. The ``clk`` pin
-loads its driver with 13.4 fF at SS and 13.9 fF at FF, and ``cfg_clk`` with
-3.3 fF and 3.7 fF (views run).
+loads its driver with 13.9 fF at SS and 14.4 fF at FF, and ``cfg_clk`` with
+3.3 fF and 3.7 fF (views run). Against release 1.0 the spread of ``clk``
+latencies narrowed from 125.5 to 98.2 ps at SS and the mean stayed within
+0.4 ps, so a chip tree balanced to release 1.0's mean needs no change, but
+``cfg_clk`` now arrives 9.2 ps earlier at SS.
 
 Port budgets
 ------------
@@ -310,9 +314,9 @@ Port slack and hold margin
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The slack that each interface keeps against its budget in ``func`` mode, in the
-port run, is given below in ps. Where the port run and the sign-off run report
-the same path (``halo_ready`` setup and the worst output hold at every corner,
-``halo_valid`` setup at TT and FF) they agree to 0.1 ps.
+port run, is given below in ps. Its worst setup slack, 34.7 ps at SS on the
+``halo_*`` inputs, equals the sign-off run's setup WNS; the two were not
+compared path by path for this release.
 
 .. list-table::
    :header-rows: 1
@@ -325,89 +329,89 @@ the same path (``halo_ready`` setup and the worst output hold at every corner,
      - Hold TT
      - Hold FF
    * - ``halo_*`` inputs
-     - 35.3
-     - 134.2
-     - 190.2
-     - 21.3
-     - 13.5
-     - 8.3
+     - 34.7
+     - 133.4
+     - 189.0
+     - 31.5
+     - 18.1
+     - 7.6
    * - ``halo_ready``
-     - 119.9
-     - 186.5
-     - 224.6
-     - 205.2
-     - 144.4
-     - 102.3
+     - 100.0
+     - 172.1
+     - 214.9
+     - 207.4
+     - 144.9
+     - 103.5
    * - ``home_*`` inputs
-     - 148.0
-     - 258.1
-     - 320.3
-     - 31.2
-     - 15.7
-     - 11.6
+     - 178.3
+     - 280.8
+     - 339.7
+     - 28.2
+     - 16.2
+     - 12.1
    * - ``home_ready``
-     - 318.9
-     - 381.3
-     - 415.8
-     - 136.4
-     - 94.3
-     - 66.0
+     - 310.7
+     - 376.9
+     - 415.4
+     - 147.2
+     - 99.0
+     - 69.4
    * - ``force_ready``
-     - 41.8
-     - 177.3
-     - 248.2
-     - 85.6
-     - 57.4
-     - 42.0
+     - 40.3
+     - 178.7
+     - 249.5
+     - 69.2
+     - 47.9
+     - 35.4
    * - ``force_*`` outputs
-     - 217.7
-     - 287.0
-     - 325.2
-     - 85.0
-     - 57.6
-     - 38.3
+     - 206.9
+     - 279.8
+     - 321.8
+     - 82.0
+     - 54.0
+     - 36.5
    * - ``cfg_*`` inputs
-     - 1662.0
-     - 1749.7
-     - 1797.8
-     - 24.6
-     - 13.9
-     - 6.1
+     - 1672.6
+     - 1758.5
+     - 1804.8
+     - 24.1
+     - 14.4
+     - 6.2
    * - ``cfg_*`` outputs
-     - 1757.1
-     - 1822.3
-     - 1859.6
-     - 85.1
-     - 57.2
-     - 40.4
+     - 1759.6
+     - 1826.5
+     - 1864.0
+     - 81.6
+     - 55.8
+     - 39.3
    * - ``scan_in`` 0 to 7
-     - 157.5
-     - 262.9
-     - 323.2
-     - 99.8
-     - 65.1
-     - 45.4
+     - 151.4
+     - 262.8
+     - 317.3
+     - 113.5
+     - 75.3
+     - 50.6
    * - ``scan_in[8]``
-     - 2035.0
-     - 2131.2
-     - 2185.9
-     - 219.7
-     - 157.1
-     - 119.4
+     - 2057.8
+     - 2149.9
+     - 2201.9
+     - 212.5
+     - 145.9
+     - 108.0
    * - ``scan_out`` 0 to 7
-     - 275.6
-     - 346.3
-     - 384.6
-     - 90.6
-     - 61.1
-     - 41.9
+     - 204.6
+     - 299.9
+     - 346.8
+     - 138.1
+     - 95.6
+     - 71.1
    * - ``scan_out[8]``
-     - 2154.8
-     - 2216.1
-     - 2251.6
-     - 181.1
-     - 126.7
-     - 95.7
+     - 2125.3
+     - 2199.8
+     - 2239.9
+     - 201.6
+     - 142.6
+     - 105.6
 
 The hold slack is the margin that the block leaves for its neighbors. At an
 input it is how far ahead of the block's mean clock arrival a neighbor's data
@@ -415,7 +419,8 @@ may change. At an output it is how long after that arrival the block's output
 holds its old value, which covers the hold time of the neighbor's register and
 any lag of its clock behind the block's. The flow repairs hold with 6 ps of
 margin at global route, and at the fast corner the halo, home and
-configuration inputs keep only 6.1 to 11.6 ps, so keep the skew between the
+configuration inputs keep only 6.2 to 12.1 ps (6.1 to 11.6 ps in release 1.0),
+so keep the skew between the
 block's registers and those of its neighbors below that, or add delay on the
 neighbors' side. Flat timing can read a block's hold a few picoseconds worse
 than the block alone, so time the configuration and halo inputs flat at the

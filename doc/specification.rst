@@ -562,6 +562,69 @@ came from the derates, which act on the whole of both clock paths once they
 part near the root, and from the 8 ps hold uncertainty, against a hop of a few
 microns. A hop within one leaf shares all but the last wire of its clock path.
 
+Breakdown of the release 1.1 tree
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The same breakdown of the release 1.1 build's final database (``make signoff``
+from an empty build folder at commit bafb88b, with its extracted parasitics)
+gives the figures below. The own script ``make clock-breakdown`` writes them
+in every ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Release 1.0
+     - Release 1.1
+   * - tree buffers (cells, mW)
+     - 1,241, 4.47
+     - 867, 3.13
+   * - clock gates (cells, mW)
+     - 105 ICGx1, 0.11
+     - 81 ICGx2, 6 ICGx3, 18 ICGx8DC, 0.23
+   * - balance chains and gate delay buffers (cells, mW)
+     - 227, 0.95
+     - 311 and 48, 0.90 and 0.17
+   * - dummy loads (cells, mW)
+     - 784, 0.49
+     - 0
+   * - hold buffers (cells, mW)
+     - 7,751, 0.49
+     - 1,587, 0.10
+   * - registers, other logic (mW)
+     - 6.87, 9.71
+     - 6.96, 9.71
+   * - gates' clock pins, SS (ps)
+     - 146.7 to 191.9
+     - 159.7 to 214.1
+   * - gate to its registers, SS (ps)
+     - 43.8 to 85.2
+     - 40.6 to 65.6
+   * - gated group means, SS (ps)
+     - 214.5 to 291.5
+     - 242.0 to 288.5
+   * - free-running registers, SS (ps)
+     - 255.8 to 299.0
+     - 262.5 to 295.1
+   * - register skew, SS (ps)
+     - 86.0
+     - 57.9
+   * - hold buffers on scan inputs, FF
+     - 5,844
+     - 118
+   * - hold buffers on register data inputs, FF
+     - 1,308
+     - 850 (464 from input ports, 358 between gates)
+   * - hold buffers on RAM inputs, FF
+     - 599
+     - 619
+
+The trees below the gates now agree within 25 ps, but after routing the
+gates' own clock pins spread further than the tree stage's estimate showed,
+and lane 0's pipeline gate 3 (group mean 242.0 ps) and lane 1's queue gates
+(up to 288.5 ps) set the ends. The tree stage balances the groups on
+placement estimates only, so the skew stays above its 50 ps target.
+
 RAM clocks
 ^^^^^^^^^^
 

@@ -43,8 +43,8 @@ a port, so no figure here rests on the RAMs' typical-only timing model.
 
 The tables are written by ``scripts/stall_report.tcl`` (``make stall-report``)
 and copied here unchanged. They come from the final database of the release
-1.0 build, built by ``make signoff`` from an empty build folder at commit
-f0d3a73 (``6_final.odb``, sha256 ``1281398687c4``, with its ``6_final.spef``),
+1.1 build, built by ``make signoff`` from an empty build folder at commit
+bafb88b (``6_final.odb``, sha256 ``c01b59591127``, with its ``6_final.spef``),
 in the same ``make signoff``.
 
 Fanout and depth
@@ -69,7 +69,7 @@ Fanout and depth
      - 52
      - 0
      - 47
-     - 5
+     - 4
      - 17
    * - lane 0 stream stall
      - 4
@@ -131,7 +131,7 @@ Fanout and depth
      - 0
      - 519
      - 0
-     - 23
+     - 22
      - 7
      - 26
    * - lane 1 S0 record
@@ -158,79 +158,79 @@ Slack by corner
      - Hold TT (ps)
      - Hold FF (ps)
    * - sequencer stall
-     - 146.7
-     - 370.2
-     - 495.0
-     - 138.6
-     - 89.4
-     - 62.8
+     - 148.8
+     - 372.5
+     - 498.1
+     - 150.5
+     - 101.3
+     - 73.4
    * - lane 0 stream stall
-     - 534.1
-     - 646.0
-     - 709.8
-     - 120.0
-     - 80.0
-     - 57.5
+     - 549.6
+     - 657.7
+     - 720.2
+     - 121.3
+     - 81.0
+     - 58.2
    * - lane 0 slot stall
-     - 313.6
-     - 488.5
-     - 586.5
-     - 105.3
-     - 76.6
-     - 61.8
+     - 335.6
+     - 509.1
+     - 606.4
+     - 118.0
+     - 83.3
+     - 64.7
    * - lane 0 front stall
-     - 176.4
-     - 396.4
-     - 519.3
-     - 100.2
-     - 69.9
-     - 50.3
+     - 193.6
+     - 412.1
+     - 533.0
+     - 109.4
+     - 75.1
+     - 54.1
    * - lane 1 stream stall
-     - 534.9
-     - 643.8
-     - 704.2
-     - 119.3
-     - 79.2
-     - 56.6
+     - 514.9
+     - 638.3
+     - 704.9
+     - 117.8
+     - 77.7
+     - 54.7
    * - lane 1 slot stall
-     - 378.6
-     - 537.2
-     - 627.5
-     - 104.9
-     - 70.1
-     - 50.8
+     - 331.3
+     - 509.3
+     - 608.1
+     - 115.8
+     - 76.8
+     - 55.1
    * - lane 1 front stall
-     - 140.1
-     - 373.5
-     - 505.7
-     - 120.7
-     - 85.6
-     - 66.3
+     - 145.4
+     - 379.1
+     - 512.4
+     - 112.5
+     - 79.2
+     - 61.2
    * - lane 0 S0 record
-     - 89.1
-     - 335.3
-     - 469.9
-     - 32.0
-     - 22.1
-     - 11.2
+     - 107.1
+     - 350.8
+     - 481.4
+     - 27.0
+     - 17.0
+     - 10.6
    * - lane 1 S0 record
-     - 89.4
-     - 329.8
-     - 459.6
-     - 48.5
-     - 32.2
-     - 18.2
+     - 75.6
+     - 314.8
+     - 446.7
+     - 40.7
+     - 26.4
+     - 12.9
 
 Reading the tables
 ------------------
 
 The slow corner binds setup. The worst copies there are the two stream
-broadcasts, with 89.1 ps (lane 0) and 89.4 ps (lane 1) of slack: each of their
+broadcasts, with 107.1 ps (lane 0) and 75.6 ps (lane 1) of slack: each of their
 64 bits reaches the lane's slots and its lane front through up to 7 buffers and
-26 cells, on nets of at most 23 loads. The stall copies keep at least 140.1 ps
+26 cells, on nets of at most 22 loads. The stall copies keep at least 145.4 ps
 (lane 1's front copy). The sequencer's copy has the widest stall net, with 47
-loads, and keeps 146.7 ps.
+loads, and keeps 148.8 ps.
 
 The fast corner binds hold. Every copy meets hold at every corner, the least
-being 11.2 ps on lane 0's stream broadcast at FF. The scan paths that leave
+being 10.6 ps on lane 0's stream broadcast at FF. The scan paths that leave
 these registers are not counted here; they meet hold in the same sign-off run.

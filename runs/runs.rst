@@ -148,3 +148,63 @@ the standard-cell area without taps, fill and macros.
      - 0
      - 0
      - 10,169
+   * - :doc:`2026-12-23-clock-tree-recovery` (sized gates, delayed groups, scan along the tree)
+     - bafb88b's parent, with the trial's tree stage
+     - global route
+     - 67,434
+     - +0.8
+     - 0
+     - +6.0
+     - 0
+     - 
+     - 9,590
+   * - :doc:`2026-12-23-clock-tree-recovery` (RAMs first, deep trees shortened)
+     - the same, with the trial's tree stage
+     - clock tree
+     - 67,292
+     - +13.9
+     - 0
+     - +4.0
+     - 
+     - 
+     - 9,584
+   * - :doc:`2026-12-23-clock-tree-recovery` (leaves merged up to 20)
+     - the same, with the trial's tree stage
+     - clock tree
+     - 67,067
+     - +13.9
+     - 0
+     - +3.3
+     - 
+     - 
+     - 9,515
+   * - :doc:`2026-12-23-clock-tree-recovery` (leaves merged up to 24)
+     - bafb88b
+     - clock tree
+     - 66,883
+     - +12.6
+     - 0
+     - +5.4
+     - 
+     - 
+     - 9,479
+   * - :doc:`2026-12-23-release-1.1`
+     - bafb88b
+     - global route
+     - 66,951
+     - +0.6
+     - 0
+     - +6.0
+     - 0
+     - 
+     - 9,484
+   * - :doc:`2026-12-23-release-1.1`
+     - bafb88b, sign-off at b8d48bb
+     - whole sign-off run
+     - 67,003
+     - +34.7
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 9,488

@@ -9,39 +9,56 @@ corner, with 14 match slots, two force pipelines and ten SRAM macros.
 
 <img src="doc/images/plaice_ie_routed.png" width="420" alt="Routed plaice_ie: eight record RAMs in a north and a south row at the west, the two kernel RAMs on the east side, lane 0 across the middle and lane 1 in the south half, keep-out at the north-east corner">
 
-The block is **signed off**. Release 1.0 is commit f0d3a73: one `make signoff`
-from an empty build folder of that commit gave SIGNOFF PASS, every own script
-passed, and `signoff run signoff/plaice_ie.toml --release` on the same database
-passed the release bars. The commits after it change only run records and
-documents.
+The block is **signed off**. Release 1.1 is commit 6b1463d. One `make
+signoff` from an empty build folder built the flow of commit bafb88b, and its
+sign-off run failed only because the committed timing models and recorded
+figures were still those of release 1.0. Commit 6b1463d adds that build's
+views and figures, and lists two missed targets of the project's own in
+`signoff/pending`; its flow inputs equal bafb88b's. At 6b1463d, `make signoff`
+on the same build folder, with every stage up to date, gave SIGNOFF PASS and
+every own script passed, and `signoff run signoff/plaice_ie.toml --release` on
+the same database passed the release bars. The commits after it change only run
+records and documents. Release 1.0 (commit f0d3a73) stays buildable at its
+commit.
+
+Release 1.1 keeps the function, the constraints and the outline, and recovers
+clock tree power, hold buffers and clock pin slew margin. Register skew and
+standard-cell power miss their release 1.1 targets and stay open (see Status).
 
 ## Targets and results
 
-Figures from the [release 1.0 run](runs/2026-12-22-release-1.0.rst): `make
-signoff` from an empty build folder at commit f0d3a73, its whole sign-off run
-and its own scripts, unless the row names another run.
+Release 1.0 figures come from the [release 1.0 run](runs/2026-12-22-release-1.0.rst)
+(`make signoff` from an empty build folder at f0d3a73). Release 1.1 figures
+come from the [release 1.1 run](runs/2026-12-23-release-1.1.rst) (`make
+signoff` from an empty build folder at bafb88b, then its whole sign-off run and
+own scripts at 6b1463d), unless the row names another run.
 
-| Target | Specification | Measured | Met |
-|---|---|---|---|
-| Sweep of the stated workload | at most 24,000 cycles | 19,144 cycles | yes |
-| Forces bit-exact, every bench run, RTL and netlists | pass | 9 of 9 runs; synthesized and final netlists from 4 start states each | yes |
-| Coverage, lines and branches | 90% | 99.2% and 99.2% | yes |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | yes |
-| Setup at SS, 5% OCV, 28 ps uncertainty, both modes | WNS at least 0 | +30.9 ps | yes |
-| Hold at SS, TT and FF | WNS at least 0 | +10.2, +7.6 and +5.8 ps | yes |
-| Clock pin slew at TT | at most 60 ps | 59.5 ps, 0 of 10,152 pins over | yes |
-| Port register skew, `clk` at SS | at most 47.1 ps | 23.6 ps | yes |
-| Static IR drop | at most 2% on VDD and VSS | 0.74% and 0.62% (estimate: RAM power) | yes |
-| Die area | at most 29,100 um2 | 28,952 um2, 169.67 x 170.64 um | yes |
-| Placed cells | about 50,000, corrected to about 65,000 | 74,202 with tree and hold buffers | |
-| Starting utilization | 54% of the core less the keep-out | 54.0% | yes |
-| Outline | rectangle, aspect 1.0 to 1.25 | 165.35 x 166.32 um core, 1.006 | yes |
-| SLVT share | at most 35% of cells | 0% | yes |
-| Keep-out, pin sides, layers, scan chains | as specified | 18 of 18 items (`make check-floorplan` in `make test` of 0aa2eb1, whose flow inputs equal f0d3a73's); 9 chains shift | yes |
-| Routing, DRC, LVS | no marker, no class beyond a stock block's | 0 router markers, 0 DRC markers judged, LVS as traced | yes |
-| Equivalence, crossings, structure | pass | pass | yes |
-| RTL comparison | pass | pass (2 of 31,468 points on 20,000 random cycles) | yes |
-| Committed views equal the built ones | pass | pass | yes |
+| Target | Specification | Release 1.0 | Release 1.1 | Met in 1.1 |
+|---|---|---|---|---|
+| Sweep of the stated workload | at most 24,000 cycles | 19,144 cycles | 19,144 cycles | yes |
+| Forces bit-exact, every bench run, RTL and netlists | pass | 9 of 9 runs; both netlists from 4 start states each | the same | yes |
+| Coverage, lines and branches | 90% | 99.2% and 99.2% | 99.2% and 99.2% | yes |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | yes |
+| Setup at SS, 5% OCV, 28 ps uncertainty, both modes | WNS at least 0 (1.1: at least +20 ps) | +30.9 ps | +34.7 ps | yes |
+| Hold at SS, TT and FF | WNS at least 0 (1.1: at least +5 ps) | +10.2, +7.6 and +5.8 ps | +14.4, +11.2 and +6.0 ps | yes |
+| Clock pin slew at TT | at most 60 ps (1.1: at most 54 ps) | 59.5 ps | 43.5 ps | yes |
+| Hold buffers, all stages | 1.1: at most 3,800 | 7,751 | 1,587 | yes |
+| Register skew, `clk` at SS (`make check-targets`) | 1.1: at most 50 ps | 86.0 ps | 57.9 ps | **no** |
+| Insertion delay, `clk` at SS (`make check-targets`) | 1.1: no higher than 272.0 ps | 272.0 ps | 271.6 ps | yes |
+| Standard-cell power at the workload | 1.1: at most 21.0 mW | 23.29 mW | 21.39 mW | **no** |
+| Power at the workload, with the RAMs' estimate | reported | 79.3 mW | 77.4 mW | |
+| Port register skew, `clk` at SS | at most 47.1 ps | 23.6 ps | 34.2 ps | yes |
+| Static IR drop | at most 2% on VDD and VSS | 0.74% and 0.62% (estimate: RAM power) | 0.74% and 0.62% (estimate) | yes |
+| Die area | at most 29,100 um2 | 28,952 um2, 169.67 x 170.64 um | unchanged | yes |
+| Placed cells | about 50,000, corrected to about 65,000 | 74,202 | 67,003 | |
+| Starting utilization | 54% of the core less the keep-out | 54.0% | 54.0% | yes |
+| Outline | rectangle, aspect 1.0 to 1.25 | 165.35 x 166.32 um core, 1.006 | unchanged | yes |
+| SLVT share | at most 35% of cells | 0% | 0% | yes |
+| Keep-out, pin sides, layers, scan chains | as specified | 18 of 18 items; 9 chains shift | 18 of 18 items (`make test` at 5a92770, whose flow inputs equal bafb88b's); 9 chains shift | yes |
+| Routing, DRC, LVS | no marker, no class beyond a stock block's | 0 router markers, 0 DRC markers judged, LVS as traced | the same | yes |
+| Equivalence, crossings, structure | pass | pass | pass | yes |
+| RTL comparison | pass | pass (2 of 31,468 points on 20,000 random cycles) | pass | yes |
+| Committed views equal the built ones | pass | pass | pass | yes |
 
 The run table is [runs/runs.rst](runs/runs.rst). Every figure that rests on the
 RAMs' typical-only Liberty view is an estimate. The stall and broadcast report
@@ -50,35 +67,47 @@ is [doc/stall_broadcast.rst](doc/stall_broadcast.rst), the integration notes
 
 ## Status
 
-Closed: hold (the RAMs are clocked ahead of their launching registers and the
-repair margins come from the measured loss), clock pin slew at the typical
-corner (held to 54 ps at SS in the tree stage), the static drop (a grid derived
-from the RAMs' current), the routed ECO, which runs by default (it added 400
-buffers in this build and routed them with no marker), the RTL comparison (the
-sequencer's constant table entries are written as constants), and
-reproducible builds (synthesis sorts the design before it numbers it). The
-specification and the design review (DR-16 to DR-22) give the causes and
-fixes, and the run records [closure](runs/2026-12-22-closure.rst),
-[release](runs/2026-12-22-release.rst) and
-[release 1.0](runs/2026-12-22-release-1.0.rst) the figures.
+Closed in release 1.1, with the causes in the specification (Clock tree) and
+the design review (DR-23 to DR-26):
 
-Nothing is pending in `signoff/pending`. Thin margins that a change can use up:
+- Clock pin slew after routing. The routed ECO measures every register and RAM
+  clock pin on the extracted parasitics, repairs each net over 55 ps at SS and
+  fails if one is left. In the release 1.1 build it sized two drivers for 25
+  pins, and sign-off read 43.5 ps at TT.
+- Hold buffers. The scan chains are stitched again along the clock tree before
+  hold repair. The scan inputs took 118 hold buffers in place of 5,844, and all
+  stages together 1,587 in place of 7,751.
+- Clock gate sizes. Each gate is sized for its load (81 ICGx2, 6 ICGx3 and 18
+  ICGx8DC on `clk`), with a bench model for every size.
+- Tree power. The tree builder's 784 dummy loads are gone, and the gates' leaves
+  are merged (599 in place of 958). The clock network drew 4.62 mW in
+  place of 6.23 mW.
 
-- The worst register clock pin slew at TT is 59.5 ps against 60 ps. The tree
-  stage bounds it at SS only, and 24 pins were still over its 54 ps bound at
-  the end of that stage (worst 56.3 ps at SS).
-- Hold at FF is +5.8 ps inside the block, and the configuration and halo
-  inputs keep 6.1 and 8.3 ps at FF against the chip (see the integration
-  notes).
-- Builds repeat exactly only as far as tried: two clean builds on this
-  machine at 8 threads gave byte-equal databases, but one earlier pair, run
-  side by side, differed in one clock buffer's orientation after the tree
-  stage (release 1.0 run record). Other thread counts and machines were not
-  tried.
+Open, in `signoff/pending` as the project's own rows:
 
-The placed cell count is about 48% above the planned 50,000 because the two
+- Register skew at SS is 57.9 ps against the 50 ps target. The tree stage
+  delays the early gated groups on placement estimates, but after routing the
+  gates' clock pins spread from 159.7 to 214.1 ps, and the earliest group
+  (lane 0's pipeline gate 3) and the lane 1 queue gates set the ends. Three
+  attempts at the tree stage are in the run record [Clock tree and hold
+  recovery](runs/2026-12-23-clock-tree-recovery.rst). The next step is to
+  delay the early groups in the routed ECO, on extracted parasitics.
+- Standard-cell power at the workload is 21.39 mW against 21.0 mW. The
+  free-running registers still sit behind balance chains (0.90 mW) and the
+  early gated groups behind delay buffers (0.17 mW), because a gated register
+  sits one gate and two buffers deeper than a free-running one.
+
+Thin margins that a change can use up:
+
+- Hold at FF is +6.0 ps inside the block.
+- Insertion delay is 271.6 ps against the 272.0 ps of release 1.0.
+- Builds repeat exactly only as far as tried: the release 1.1 build's tree
+  stage gave a database byte-equal to a trial of the same flow on another
+  build folder, at 4 threads against 8. Other machines were not tried.
+
+The placed cell count is about 3% above the corrected 65,000 because the two
 force pipelines alone take about 28,000 cells and the tree, hold and ECO buffers
-add about 10,000; `SLOTS` is set to 14, the smallest size that sweeps a
+add about 3,000; `SLOTS` is set to 14, the smallest size that sweeps a
 27-atom cell in two groups, as the specification explains.
 
 ## Using the repository
@@ -98,8 +127,9 @@ repository.
 | `make cts`, `make route`, `make eco`, `make final`, `make views` | clock tree, routing, the routed hold ECO, the final database and GDS, and the hand-off views |
 | `make views-refresh` | copies the abstract and the two timing models into `views/` |
 | `make check-grid` | the flow's static drop estimate on the placed database, against 1.6% |
-| `make own-scripts` | scan shift through every chain, the four-state reset check, the stall report and the target checks |
-| `make signoff` | everything from a clean checkout to GDS, the whole sign-off run and the own scripts (2 hours 13 minutes at 8 threads in the release 1.0 run) |
+| `make own-scripts` | scan shift through every chain, the four-state reset check, the stall report, the target checks and the clock breakdown |
+| `make clock-breakdown` | the clock network, register clock arrivals, hold buffers by class and power by role, at SS and FF |
+| `make signoff` | everything from a clean checkout to GDS, the whole sign-off run and the own scripts (2 hours 2 minutes at 8 threads in the release 1.1 run) |
 | `make port-slack` | the worst setup and hold slack of each port group at SS, TT and FF, one session a corner, for the integration notes |
 
 `build/` is a work folder and is never committed. A stage reruns only when
