@@ -128,7 +128,7 @@ repository.
 | `make views-refresh` | copies the abstract and the two timing models into `views/` |
 | `make check-grid` | the flow's static drop estimate on the placed database, against 1.6% |
 | `make own-scripts` | scan shift through every chain, the four-state reset check, the stall report, the target checks and the clock breakdown |
-| `make clock-breakdown` | the clock network, register clock arrivals, hold buffers by class and power by role, at SS and FF |
+| `make clock-breakdown` | the clock network, register clock arrivals, hold buffers by class and power by role, at SS and FF; the power comes from the table that the whole sign-off run writes, so run that first |
 | `make signoff` | everything from a clean checkout to GDS, the whole sign-off run and the own scripts (2 hours 2 minutes at 8 threads in the release 1.1 run) |
 | `make port-slack` | the worst setup and hold slack of each port group at SS, TT and FF, one session a corner, for the integration notes |
 
