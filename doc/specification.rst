@@ -901,9 +901,10 @@ clock groups, because the two clocks of such a hop part near the root.
 
 Each scan input is padded with eight ``BUFx2`` cells at its pin during
 placement. The port budgets count from the register nearest the mean clock
-arrival, and the latest scan flop is clocked about 87 ps (slow) and 52 ps (fast)
-after it, so without the pad a scan input's hold rests on its port wire, up to
-100 um long, which the global-route estimate puts slower than extraction finds.
+arrival, and in release 1.0 the latest scan flop was clocked about 87 ps (slow)
+and 52 ps (fast) after it (23.5 ps and 19.2 ps in release 1.1), so without the
+pad a scan input's hold rests on its port wire, up to 100 um long, which the
+global-route estimate puts slower than extraction finds.
 In the first whole sign-off run ``scan_in[7]`` missed hold by 5.2 ps at the slow
 corner that way. The pad gives about 79 ps at the fast corner and 150 ps at the
 slow corner and costs 72 cells.
