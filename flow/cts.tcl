@@ -207,6 +207,50 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $merged leaves merged below the clock gates, $leaf_count left"
 
+# Size the buffers below the clock gates for their loads
+# The tree builder makes nearly every buffer below a gate a BUFx12f, whose input loads its
+# parent four times as much as a BUFx4's, and those parents switch every enabled cycle.
+# Each buffer starts at the smallest tree buffer and is sized up, one size a round, while
+# a pin that it drives is slower than the bound at the slow corner.
+set below_gates {}
+set sized_nets [concat {*}[lmap port $clock_leaf_ports {tree_nets [[$block findBTerm $port] getNet]}]]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [lsearch $sized_nets [[$inst findITerm CLK] getNet]] < 0} {
+    continue
+  }
+  foreach net [lrange [tree_nets [[$inst findITerm GCLK] getNet]] 1 end] {
+    lappend below_gates [[net_driver $net] getInst]
+  }
+}
+foreach inst $below_gates {
+  $inst swapMaster [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+}
+set_propagated_clock [all_clocks]
+for {set round 1} {$round < [llength $clock_buffers]} {incr round} {
+  estimate_parasitics -placement
+  worst_slack -max
+  set resized 0
+  foreach inst $below_gates {
+    set slew 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set slew [expr {max($slew, [get_property [sta_pin $iterm] slew_max])}]
+      }
+    }
+    set larger [next_size [[$inst getMaster] getName] $clock_buffers]
+    if {$larger ne "" && $slew > $clock_leaf_slew} {
+      $inst swapMaster [[ord::get_db] findMaster $larger]
+      incr resized
+    }
+  }
+  puts "cts: buffer sizing round $round, $resized buffers below the gates sized up"
+}
+set sizes {}
+foreach inst $below_gates {
+  dict incr sizes [[$inst getMaster] getName]
+}
+puts "cts: [llength $below_gates] buffers below the gates, [join [lmap {master count} $sizes {format "%d %s" $count $master}] {, }]"
+
 # Size each clock gate for its load, one size up a round
 set_propagated_clock [all_clocks]
 for {set round 1} {$round <= [llength $clock_gate_sizes]} {incr round} {

@@ -284,6 +284,247 @@ proc finish_eco {database} {
   puts "flow: wrote $::flow_build/5_eco.odb"
 }
 
+# Clock arrival at a pin at the slow corner, midway between the early and the late
+# arrival so that the derates cancel, in ps
+proc slow_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set found {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop\)} [$path tag] -> corner]} {
+        continue
+      }
+      if {$corner eq "slow"} {
+        set time [sta::time_sta_ui [$path arrival]]
+        if {[dict exists $found $side]} {
+          set time [expr {$side eq "min" ? min($time, [dict get $found $side]) : max($time, [dict get $found $side])}]
+        }
+        dict set found $side $time
+      }
+    }
+    $paths finish
+  }
+  if {![dict exists $found min] || ![dict exists $found max]} {
+    error "eco: no clock arrival at the slow corner at [get_full_name $pin]"
+  }
+  return [expr {([dict get $found min] + [dict get $found max]) / 2.0}]
+}
+
+# Worst setup slack over some pins of the registers behind some clock pins
+proc register_slack {clock_iterms directions} {
+  set worst Inf
+  foreach clock $clock_iterms {
+    foreach iterm [[$clock getInst] getITerms] {
+      if {[$iterm getNet] eq "NULL" || [$iterm getSigType] ne "SIGNAL" || [$iterm getIoType] ni $directions
+          || [[$iterm getNet] getSigType] eq "CLOCK"} {
+        continue
+      }
+      set slack [get_property [sta_pin $iterm] slack_max]
+      if {[string is double -strict $slack]} {
+        set worst [expr {min($worst, $slack)}]
+      }
+    }
+  }
+  return $worst
+}
+
+# Median delay of some clock buffers at the slow corner, from input to output
+proc buffer_delay {insts} {
+  if {![llength $insts]} {
+    error "eco: no clock buffer to measure a stage delay on"
+  }
+  set delays [lsort -real [lmap inst $insts {expr {[slow_arrival [sta_pin [$inst findITerm Y]]] - [slow_arrival [sta_pin [$inst findITerm A]]]}}]]
+  return [lindex $delays [expr {[llength $delays] / 2}]]
+}
+
+# Plan the balance of a clock's groups on the current parasitics
+# The window ends at the latest gated register, which nothing here can make earlier. A
+# gated group that starts below the window gets delay buffers in front of its gate, each
+# the size of a chain stage, since a step of that delay serves. The free-running leaves
+# were balanced to the gated registers on placement estimates, and their chains of small
+# buffers slow down most once routed, so a free-running leaf loses stages of its chain
+# until it ends inside the window and its mean is nearest the gated registers' mean. A
+# gated group that was delayed at the tree stage likewise loses delay buffers while it
+# ends above that mean. No group leaves the window, and a step is left out where the
+# paths that it slows would keep less setup slack than the floor. Returns the gates with
+# their delay buffers to add, and the chain stages to take out.
+proc plan_balance {port window floor} {
+  set block [ord::get_db_block]
+
+  # Run the arrival search, since the path iterators only read the timing graph
+  worst_slack -max
+  worst_slack -min
+
+  # Collect the gated groups and the free-running leaves
+  set root [[$block findBTerm $port] getNet]
+  set groups {}
+  foreach net [tree_nets $root] {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match ICG* [[$inst getMaster] getName]]} {
+        set sinks {}
+        foreach leaf [tree_leaves [[$inst findITerm GCLK] getNet]] {
+          lappend sinks {*}[lindex $leaf 1]
+        }
+        if {[llength $sinks]} {
+          lappend groups [list gate $inst $sinks]
+        }
+      }
+    }
+  }
+  foreach leaf [tree_leaves $root] {
+    lappend groups [list leaf {*}$leaf]
+  }
+  if {![llength $groups]} {
+    return {}
+  }
+
+  # Measure the groups and the latest gated register
+  set upper -Inf
+  set gated {}
+  set measured {}
+  foreach group $groups {
+    lassign $group kind owner sinks
+    set times [lmap iterm $sinks {slow_arrival [sta_pin $iterm]}]
+    set early [tcl::mathfunc::min {*}$times]
+    set late [tcl::mathfunc::max {*}$times]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    if {$kind eq "gate"} {
+      set upper [expr {max($upper, $late)}]
+      lappend gated {*}$times
+    }
+    lappend measured [list $kind $owner $sinks $early $late $mean]
+  }
+  if {$upper == -Inf} {
+    return {}
+  }
+  set lower [expr {$upper - $window}]
+  set gated_mean [expr {[tcl::mathop::+ {*}$gated] / [llength $gated]}]
+
+  # Find the chain stages above each free-running leaf, nearest the registers first
+  # A chain stage drives the next stage alone, as a delay buffer drives its gate.
+  set chains {}
+  set stages {}
+  foreach group $measured {
+    lassign $group kind owner sinks early late mean
+    if {$kind ne "leaf"} {
+      continue
+    }
+    set chain {}
+    set driver [net_driver $owner]
+    set inst [expr {$driver eq "NULL" ? "" : [$driver getInst]}]
+    while {$inst ne "" && [string match *_balance_buffer* [$inst getName]]} {
+      set input [[$inst findITerm A] getNet]
+      set feeder [net_driver $input]
+      if {$feeder eq "NULL"} {
+        break
+      }
+      set inst [$feeder getInst]
+      set loads [lmap iterm [$input getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      if {[llength $loads] == 1 && [string match *_balance_buffer* [$inst getName]]} {
+        lappend chain $inst
+      }
+    }
+    dict set chains $owner $chain
+    lappend stages {*}$chain
+  }
+  if {![llength $stages]} {
+    puts "eco: $port has no balance chain to measure a step on, left as it is"
+    return {}
+  }
+  set step [buffer_delay $stages]
+
+  # Find the delay buffers in front of each gate, nearest the gate first
+  set delay_buffers {}
+  foreach group $measured {
+    lassign $group kind owner
+    if {$kind ne "gate"} {
+      continue
+    }
+    set chain {}
+    set input [[$owner findITerm CLK] getNet]
+    while {[set feeder [net_driver $input]] ne "NULL" && [string match *gate_delay* [[$feeder getInst] getName]]} {
+      if {[llength [lmap iterm [$input getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] != 1} {
+        break
+      }
+      lappend chain [$feeder getInst]
+      set input [[[$feeder getInst] findITerm A] getNet]
+    }
+    dict set chains $owner $chain
+    lappend delay_buffers {*}$chain
+  }
+  set delay_step [expr {[llength $delay_buffers] ? [buffer_delay $delay_buffers] : Inf}]
+  puts [format "eco: %s window %.1f to %.1f ps, gated mean %.1f ps, chain stage %.1f ps, delay buffer %.1f ps" \
+    $port $lower $upper $gated_mean $step $delay_step]
+
+  # Choose the steps
+  set delays {}
+  set removals {}
+  foreach group $measured {
+    lassign $group kind owner sinks early late mean
+    if {$kind eq "gate" && $early < $lower} {
+      set count [expr {min(int(ceil(($lower - $early) / $step)), int(floor(($upper - $late) / $step)))}]
+      set slack [register_slack $sinks OUTPUT]
+      set count [expr {min($count, int(floor(($slack - $floor) / $step)))}]
+      puts [format "eco: gate %s at %.1f to %.1f ps, launch slack %.1f ps, %d delay buffers" \
+        [$owner getName] $early $late $slack [expr {max($count, 0)}]]
+      if {$count > 0} {
+        lappend delays $owner $count
+      }
+    } elseif {$kind eq "gate" && $mean > $gated_mean && [llength [dict get $chains $owner]]} {
+      set chain [dict get $chains $owner]
+      set count [expr {min(int(round(($mean - $gated_mean) / $delay_step)), int(floor(($early - $lower) / $delay_step)), [llength $chain])}]
+      set slack [register_slack [concat $sinks [list [$owner findITerm CLK]]] INPUT]
+      set count [expr {min($count, int(floor(($slack - $floor) / $delay_step)))}]
+      puts [format "eco: gate %s at %.1f to %.1f ps, capture slack %.1f ps, %d of %d delay buffers out" \
+        [$owner getName] $early $late $slack [expr {max($count, 0)}] [llength $chain]]
+      if {$count > 0} {
+        lappend removals {*}[lrange $chain 0 [expr {$count - 1}]]
+      }
+    } elseif {$kind eq "leaf" && ($late > $upper || $mean > $gated_mean) && [llength [dict get $chains $owner]]} {
+      set chain [dict get $chains $owner]
+      set count [expr {max(int(ceil(($late - $upper) / $step)), int(round(($mean - $gated_mean) / $step)))}]
+      set count [expr {min($count, int(floor(($early - $lower) / $step)), [llength $chain])}]
+      set slack [register_slack $sinks INPUT]
+      set count [expr {min($count, int(floor(($slack - $floor) / $step)))}]
+      puts [format "eco: leaf %s at %.1f to %.1f ps, capture slack %.1f ps, %d of %d chain stages out" \
+        [$owner getName] $early $late $slack [expr {max($count, 0)}] [llength $chain]]
+      if {$count > 0} {
+        lappend removals {*}[lrange $chain 0 [expr {$count - 1}]]
+      }
+    }
+  }
+  return [list $delays $removals]
+}
+
+# Apply a balance plan
+proc apply_balance {port plan} {
+  lassign $plan delays removals
+  set block [ord::get_db_block]
+  foreach {gate count} $delays {
+    set clock [$gate findITerm CLK]
+    lassign [$clock getAvgXY] found x y
+    for {set step 0} {$step < $count} {incr step} {
+      add_clock_buffer $::clock_chain_buffer ${port}_eco_gate_delay_[incr ::clock_cells_added] [$clock getNet] [list $clock] \
+        [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    }
+  }
+  foreach inst $removals {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+}
+
 open_stage $flow_build/5_route.odb
 set block [ord::get_db_block]
 rename_instance_nets
@@ -303,6 +544,16 @@ follow_clock_tree
 write_stage_reports $flow_build/reports/5_route
 step_done "extraction" $step_start
 
+# Plan the balance of each clock on the extracted parasitics
+set plans {}
+set balance_steps 0
+foreach port $clock_ports {
+  set plan [plan_balance $port $clock_skew_window $clock_setup_floor]
+  dict set plans $port $plan
+  lassign $plan delays removals
+  incr balance_steps [expr {[tcl::mathop::+ 0 {*}[dict values $delays]] + [llength $removals]}]
+}
+
 # Keep the routed database when nothing fails
 set failing 0
 foreach corner {slow fast} {
@@ -314,13 +565,13 @@ foreach corner {slow fast} {
 }
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 set slow [slow_clock_pins $clock_slew_limit_routed]
-if {!$failing && !$electrical && !$slow} {
+if {!$failing && !$electrical && !$slow && !$balance_steps} {
   file copy -force $flow_build/5_route.odb $flow_build/5_eco.odb
   puts "eco: nothing to fix, wrote $flow_build/5_eco.odb unchanged"
   step_done eco $stage_start
   exit
 }
-puts "eco: $failing failing checks, $electrical slew or capacitance violations and $slow slow clock pins"
+puts "eco: $failing failing checks, $electrical slew or capacitance violations, $slow slow clock pins and $balance_steps balance steps"
 
 remove_fillers
 set before [net_pins $block]
@@ -334,6 +585,11 @@ foreach inst [$block getInsts] {
 # resized cell and its nets can be found for rerouting.
 set step_start [clock seconds]
 global_route -start_incremental
+
+# Balance the clock groups ahead of the other repairs
+dict for {port plan} $plans {
+  apply_balance $port $plan
+}
 
 # Hold the clock pins to the routed bound ahead of the other repairs
 # Sizing keeps a net's extracted parasitics, and a split leaves the edited nets with none,
