@@ -604,7 +604,35 @@ for {set round 1} {$round <= $clock_slew_rounds} {incr round} {
 
 repair_design
 repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_pin_swap -verbose
+
+# Repair hold with a larger margin into the groups delayed above
+# Their new clock nets have no parasitics until they are routed, so their clocks read
+# early to the repair. On the release 1.1 routed database, hold into the import unit's
+# delayed halo entry came out 2.5 ps under the margin once extracted, so those registers
+# and gates carry 5 ps more hold uncertainty while the repair runs.
+set balance_hold_margin 5.0
+set handle [open constraints/common.sdc]
+set found [regexp -line {^set_clock_uncertainty -hold (\S+)} [read $handle] -> uncertainty]
+close $handle
+if {!$found} {
+  error "eco: no hold uncertainty in constraints/common.sdc"
+}
+set delayed_pins {}
+dict for {port plan} $plans {
+  foreach {gate count} [lindex $plan 0] {
+    lappend delayed_pins [sta_pin [$gate findITerm CLK]]
+    foreach leaf [tree_leaves [[$gate findITerm GCLK] getNet]] {
+      lappend delayed_pins {*}[lmap iterm [lindex $leaf 1] {sta_pin $iterm}]
+    }
+  }
+}
+if {[llength $delayed_pins]} {
+  set_clock_uncertainty -hold [expr {$uncertainty + $balance_hold_margin}] $delayed_pins
+}
 repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -skip_pin_swap -verbose
+if {[llength $delayed_pins]} {
+  unset_clock_uncertainty -hold $delayed_pins
+}
 step_done "repair" $step_start
 
 # Legalize the new and resized cells only
