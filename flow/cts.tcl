@@ -286,8 +286,8 @@ puts "cts: clock gates [join [lmap {master count} $sizes {format "%d %s" $count 
 # release 1.0 build the gated groups spread from 214 to 291 ps at the slow corner after
 # routing, 45 ps of it at the gates' clock pins and 41 ps in the trees below them. A group
 # a step or more ahead of the target gets a delay buffer in front of its gate, one more a
-# round. The target is a high percentile of the groups, so that a few late groups do not
-# set the insertion delay of all the others.
+# round. The target is a percentile of the groups, so that a few late groups do not set
+# the insertion delay of all the others.
 proc gate_groups {block port} {
   set groups {}
   foreach inst [$block getInsts] {
@@ -313,6 +313,30 @@ proc gate_groups {block port} {
     }
   }
   return $groups
+}
+
+# Keep the largest buffers below the latest gates
+# The latest gated groups set the end of the window that the routed ECO balances the
+# others to, so the buffers below the gates whose groups end after the given percentile
+# go back to the largest tree buffer.
+foreach port $clock_leaf_ports {
+  estimate_parasitics -placement
+  worst_slack -max
+  set groups [gate_groups $block $port]
+  set means [lsort -real [lmap group $groups {lindex $group 1}]]
+  set late [lindex $means [expr {int(floor($clock_late_percentile * ([llength $means] - 1)))}]]
+  set restored 0
+  foreach group $groups {
+    lassign $group inst mean
+    if {$mean <= $late} {
+      continue
+    }
+    foreach net [lrange [tree_nets [[$inst findITerm GCLK] getNet]] 1 end] {
+      [[net_driver $net] getInst] swapMaster [[ord::get_db] findMaster [lindex $clock_buffers end]]
+      incr restored
+    }
+  }
+  puts [format "cts: %s groups after %.1f ps keep the largest buffers, %d buffers" $port $late $restored]
 }
 
 foreach port $clock_ports {

@@ -18,20 +18,25 @@ set clock_leaf_size 24
 # Below the gates of clk, a buffer is the smallest tree buffer whose pins stay within
 # 30 ps at the slow corner. In a trial on the release 1.1 placement this cut the tree
 # stage's power estimate by 0.49 mW and raised the mean register arrival by 3 ps, where
-# 22 ps saved 0.29 mW and sizing the leaves alone 0.19 mW. The gates of cfg_clk keep the
-# tree builder's buffers, since they draw little and its port registers are held to a skew.
+# 22 ps saved 0.29 mW and sizing the leaves alone 0.19 mW. The groups after the 90th
+# percentile then keep the largest buffers, since the latest group sets the end of the
+# routed ECO's window. The gates of cfg_clk keep the tree builder's buffers, since they
+# draw little and its port registers are held to a skew.
 set clock_leaf_ports {clk}
 set clock_leaf_slew 30.0
+set clock_late_percentile 0.9
 
 # Clock gates
 # A gate drives at most two levels of buffers, and is sized up while its output slew
 # exceeds 25 ps at the slow corner. A delay buffer adds about 25 ps there, so a group is
-# delayed until it is within a step of 24 ps of the 90th percentile of the groups.
+# delayed until it is within a step of 24 ps of the median of the groups. The routed ECO
+# brings the early groups into its window in smaller steps, on extracted parasitics, so
+# the tree stage delays only the groups far ahead, which keeps the insertion delay down.
 set clock_gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L \
   ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
 set clock_gate_depth 2
 set clock_gate_slew 25.0
-set clock_gate_percentile 0.9
+set clock_gate_percentile 0.5
 set clock_gate_step 24.0
 
 # Balance of the free-running sinks against the gated registers
