@@ -349,7 +349,7 @@ proc buffer_delay {insts} {
 # gated group that was delayed at the tree stage likewise loses delay buffers while it
 # ends above that mean. No group leaves the window, and a step is left out where the
 # paths that it slows would keep less setup slack than the floor. Returns the gates with
-# their delay buffers to add, and the chain stages to take out.
+# their delay buffers to add, the chain stages to take out and the step's delay.
 proc plan_balance {port window floor} {
   set block [ord::get_db_block]
 
@@ -496,7 +496,7 @@ proc plan_balance {port window floor} {
       }
     }
   }
-  return [list $delays $removals]
+  return [list $delays $removals $step]
 }
 
 # Apply a balance plan
@@ -587,7 +587,26 @@ set step_start [clock seconds]
 global_route -start_incremental
 
 # Balance the clock groups ahead of the other repairs
+# The registers of each delayed group are kept with the arrival that the plan expects.
+proc group_pins {gate} {
+  set pins {}
+  foreach leaf [tree_leaves [[$gate findITerm GCLK] getNet]] {
+    lappend pins {*}[lmap iterm [lindex $leaf 1] {sta_pin $iterm}]
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  set times [lmap pin $pins {slow_arrival $pin}]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+set expected {}
 dict for {port plan} $plans {
+  lassign $plan delays removals step
+  foreach {gate count} $delays {
+    dict set expected $gate [expr {[mean_arrival [group_pins $gate]] + $count * $step}]
+  }
   apply_balance $port $plan
 }
 
@@ -607,9 +626,10 @@ repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_pin_swap -verbos
 
 # Repair hold with a larger margin into the groups delayed above
 # Their new clock nets have no parasitics until they are routed, so their clocks read
-# early to the repair. On the release 1.1 routed database, hold into the import unit's
-# delayed halo entry came out 2.5 ps under the margin once extracted, so those registers
-# and gates carry 5 ps more hold uncertainty while the repair runs.
+# early to the repair. Each group's registers and gate carry the difference between the
+# arrival that the plan expects and the one that the repair reads, plus 5 ps, as extra
+# hold uncertainty while the repair runs. With 5 ps alone, hold into the delayed home
+# entries came out at +2.9 ps at the fast corner once extracted.
 set balance_hold_margin 5.0
 set handle [open constraints/common.sdc]
 set found [regexp -line {^set_clock_uncertainty -hold (\S+)} [read $handle] -> uncertainty]
@@ -617,17 +637,19 @@ close $handle
 if {!$found} {
   error "eco: no hold uncertainty in constraints/common.sdc"
 }
-set delayed_pins {}
-dict for {port plan} $plans {
-  foreach {gate count} [lindex $plan 0] {
-    lappend delayed_pins [sta_pin [$gate findITerm CLK]]
-    foreach leaf [tree_leaves [[$gate findITerm GCLK] getNet]] {
-      lappend delayed_pins {*}[lmap iterm [lindex $leaf 1] {sta_pin $iterm}]
-    }
-  }
+worst_slack -max
+worst_slack -min
+set extras {}
+dict for {gate arrival} $expected {
+  set extra [expr {max(0, $arrival - [mean_arrival [group_pins $gate]]) + $balance_hold_margin}]
+  puts [format "eco: %s held to %.1f ps more hold uncertainty" [$gate getName] $extra]
+  dict set extras $gate $extra
 }
-if {[llength $delayed_pins]} {
-  set_clock_uncertainty -hold [expr {$uncertainty + $balance_hold_margin}] $delayed_pins
+set delayed_pins {}
+dict for {gate extra} $extras {
+  set pins [concat [group_pins $gate] [list [sta_pin [$gate findITerm CLK]]]]
+  set_clock_uncertainty -hold [expr {$uncertainty + $extra}] $pins
+  lappend delayed_pins {*}$pins
 }
 repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -skip_pin_swap -verbose
 if {[llength $delayed_pins]} {
