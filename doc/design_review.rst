@@ -5,7 +5,8 @@ The plan was reviewed before any design work, against the statement of work
 alone, by working concrete cases through it. A second reading of the plan
 later added the cases DR-11 to DR-15, the first whole sign-off run the
 cases DR-16 to DR-20, the release runs the cases DR-21 and DR-22, and the
-reading of release 1.0 the cases DR-23 to DR-26. Each row gives the failing case, its
+reading of release 1.0 the cases DR-23 to DR-26, and the first release 1.1
+build the cases DR-27 to DR-29. Each row gives the failing case, its
 severity, the change made, and the test or run that covers it. Bench runs are
 named by their plusargs (for example ``test=stalls``). RTL assertions fail any
 bench run in which they fire.
@@ -251,3 +252,36 @@ bench run in which they fire.
        before hold repair, keeping their ports and pads.
      - the hold buffers by class in the release 1.1 build, and the scan
        shift through every chain of its netlist (run record "Release 1.1")
+   * - DR-27
+     - The tree stage balanced the gated groups and the free-running leaves on
+       placement estimates. After routing the gates' clock pins spread from
+       159.7 to 214.1 ps at SS and the free-running registers came out 11 ps
+       after the gated ones, so the register skew was 57.9 ps against its
+       50 ps target.
+     - medium
+     - The routed ECO balances the groups again on the extracted parasitics,
+       within a 45 ps window that ends at the latest gated register, and the
+       tree stage leaves the latest groups their largest buffers.
+     - the ECO trials and the builds in the run record "Clock balance after
+       routing and tree buffer sizing", and ``make check-targets`` in every
+       ``make signoff``
+   * - DR-28
+     - The tree builder made nearly every buffer below a clock gate a
+       BUFx12f for leaves of about 16 registers, and the standard cells drew
+       21.39 mW against the 21.0 mW target.
+     - low
+     - The buffers below the gates of ``clk`` are sized by the slew of the
+       pins that they drive.
+     - the tree-stage trials and the sign-off power of the builds in the run
+       record "Clock balance after routing and tree buffer sizing"
+   * - DR-29
+     - The routed ECO's hold repair reads the groups that it delays too early,
+       since their new clock nets have no parasitics until routed. In the
+       first build of the new flow, hold at FF into the delayed home entries
+       came out at +2.9 ps against the +5 ps target.
+     - medium
+     - While the ECO repairs hold, each delayed group carries the difference
+       between the arrival that the balance plan expects and the one that the
+       repair reads, plus 5 ps, as extra hold uncertainty.
+     - the ECO trial on the first build's routed database and the release
+       build (run record "Clock balance after routing and tree buffer sizing")

@@ -431,10 +431,16 @@ in this order:
    itself, and its root buffer is removed.
 #. Below each gate, two leaves of one parent merge, nearest first, while the
    merged leaf holds at most 24 registers within 40 um.
+#. Every buffer below a gate of ``clk`` is sized to the smallest of BUFx4,
+   BUFx8 and BUFx12f that keeps the pins it drives within 30 ps at the slow
+   corner, one size up a round.
 #. Each gate is sized up, within ICGx1 to ICGx8DC, while its output slew
    exceeds 25 ps at the slow corner.
-#. A gated group that is 24 ps or more ahead of the 90th percentile of the
-   groups gets a BUFx4 in front of its gate, one more a round.
+#. The buffers below the gates of ``clk`` whose groups end after the 90th
+   percentile of the groups go back to BUFx12f, because the latest group sets
+   the end of the window that the routed ECO balances to.
+#. A gated group that is 24 ps or more ahead of the median of the groups gets
+   a BUFx4 in front of its gate, one more a round.
 #. The free-running registers of each leaf are moved behind a chain of buffers,
    one more a round, until the leaf lies within 12 ps of the median arrival of
    the gated registers. The last stage of a chain is a BUFx4 and the stages
@@ -878,6 +884,48 @@ arrival at the slow corner, against a limit of 47.1 ps.
      - 33.6
      - 45.8
      - 33.1
+
+Balance after routing
+^^^^^^^^^^^^^^^^^^^^^
+
+The tree stage balances the gated groups and the free-running leaves on
+placement estimates, and routing moves them apart again: in the first release
+1.1 build the gates' clock pins spread from 159.7 to 214.1 ps at the slow
+corner, and the free-running registers came out 11 ps after the gated ones on
+average, because their chains of BUFx2 slow down most once routed. The routed
+ECO therefore balances the groups of ``clk`` again on the extracted
+parasitics, ahead of its other repairs.
+
+Arrivals are taken midway between the early and the late arrival at the slow
+corner, as ``make check-targets`` takes them. The window ends at the latest
+gated register, which the ECO cannot make earlier, and is 45 ps wide, 5 ps
+inside the 50 ps skew target.
+
+#. A gated group that starts below the window gets BUFx2 delay buffers in
+   front of its gate, as many as bring its earliest register into the window
+   without taking its latest out. A BUFx2 that drives one buffer input adds
+   about 18 ps at the slow corner, which the ECO measures on the balance
+   chains.
+#. A free-running leaf loses stages of its balance chain, nearest the
+   registers first, until it ends inside the window and its mean is nearest
+   the mean of the gated registers. A gated group that was delayed at the tree
+   stage and ends above that mean likewise loses delay buffers.
+#. A step is left out where the paths that it slows would keep less than
+   25 ps of setup slack at the slow corner: the paths launched by a delayed
+   group, or captured by a group that is made earlier.
+
+The new delay buffers' nets have no parasitics until they are routed, so the
+hold repair reads the delayed groups' clocks early. While it runs, each
+delayed group's registers and gate carry extra hold uncertainty: the arrival
+that the plan expects less the one that the repair reads, plus 5 ps.
+
+In the build of commit 1a9c71c (``make signoff`` from an empty build folder)
+the ECO delayed nine gated groups and took 36 chain stages out, against a
+window of 244.9 to 289.9 ps. The final database read 50.4 ps of register skew
+(243.2 to 293.6 ps) and 268.3 ps of insertion delay at SS, since routing the
+changes moved both ends, and hold at FF ended at +3.1 ps into a delayed halo
+entry. The allowance above is read at the slow corner only, which did not
+cover the fast corner there.
 
 Modes and scan
 --------------

@@ -208,3 +208,123 @@ the standard-cell area without taps, fill and macros.
      - 0
      - 0
      - 9,488
+   * - :doc:`2026-12-23-clock-balance-and-power` (buffers below gates within 22 ps)
+     - 6b1463d's placement
+     - clock tree
+     - 66,848
+     - +12.6
+     - 0
+     - +4.4
+     - 
+     - 
+     - 9,455
+   * - :doc:`2026-12-23-clock-balance-and-power` (leaves only within 30 ps)
+     - 6b1463d's placement
+     - clock tree
+     - 67,040
+     - +11.7
+     - 0
+     - +4.4
+     - 
+     - 
+     - 9,464
+   * - :doc:`2026-12-23-clock-balance-and-power` (buffers below gates within 30 ps)
+     - 239ecb8
+     - clock tree
+     - 66,974
+     - +12.6
+     - 0
+     - +4.6
+     - 
+     - 
+     - 9,438
+   * - :doc:`2026-12-23-clock-balance-and-power` (buffers below gates within 30 ps)
+     - 239ecb8
+     - global route
+     - 67,049
+     - +11.6
+     - 0
+     - +6.0
+     - 0
+     - 
+     - 9,443
+   * - :doc:`2026-12-23-clock-balance-and-power` (groups delayed to the median)
+     - 239ecb8 and the trial's setting
+     - global route
+     - 66,990
+     - +0.1
+     - 0
+     - +6.0
+     - 0
+     - 
+     - 9,439
+   * - :doc:`2026-12-23-clock-balance-and-power` (latest groups keep BUFx12f)
+     - 2481c76
+     - global route
+     - 66,985
+     - +2.6
+     - 0
+     - +6.0
+     - 0
+     - 
+     - 9,453
+   * - :doc:`2026-12-23-clock-balance-and-power` (routed balance on release 1.1, first try)
+     - ECO of 239ecb8 on 6b1463d's route
+     - routed ECO
+     - 67,007
+     - +27.2
+     - 0
+     - +3.5
+     - 
+     - 0
+     - 9,489
+   * - :doc:`2026-12-23-clock-balance-and-power` (routed balance on release 1.1, second try)
+     - ECO of 9698621 on 6b1463d's route
+     - routed ECO
+     - 67,062
+     - +27.7
+     - 0
+     - +5.9
+     - 
+     - 0
+     - 9,493
+   * - :doc:`2026-12-23-clock-balance-and-power` (first build of the new flow)
+     - 239ecb8, ECO of 9698621
+     - whole sign-off run
+     - 67,105
+     - +29.1
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 9,448
+   * - :doc:`2026-12-23-clock-balance-and-power` (hold held to the plan)
+     - ECO of 1a9c71c on the first build's route
+     - routed ECO
+     - 67,365
+     - +29.9
+     - 0
+     - +5.3
+     - 
+     - 0
+     - 9,467
+   * - :doc:`2026-12-23-clock-balance-and-power` (first build of the new flow)
+     - 239ecb8
+     - global route
+     - 67,032
+     - +11.6
+     - 0
+     - +6.0
+     - 0
+     - 
+     - 9,443
+   * - :doc:`2026-12-23-clock-balance-and-power` (build of the head)
+     - 2481c76, ECO of 1a9c71c
+     - whole sign-off run
+     - 67,182
+     - +26.9
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 9,468
