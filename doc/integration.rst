@@ -264,6 +264,12 @@ latencies narrowed from 125.5 to 98.2 ps at SS and the mean stayed within
 0.4 ps, so a chip tree balanced to release 1.0's mean needs no change, but
 ``cfg_clk`` now arrives 9.2 ps earlier at SS.
 
+The committed views at the head of the repository come from the build of
+commit 1a9c71c, which is not a release. Its mean ``clk`` arrival is 268.3,
+200.6 and 162.9 ps at SS, TT and FF (sign-off run), 3.3 ps earlier at SS than
+release 1.1's, and its hold at FF inside the block is +3.1 ps. The port slack
+below was not taken again on that build.
+
 Port budgets
 ------------
 
