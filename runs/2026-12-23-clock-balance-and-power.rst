@@ -255,8 +255,12 @@ out of free-running leaves::
     eco: 233 cells added (232 BUFx2_ASAP7_75t_L, 1 BUFx24_ASAP7_75t_L), 2 resized
     eco: hold WNS at fast      4.5 ps
 
-The views of this build were committed at ea9d36f, and a whole sign-off run
-with ``--record`` on the same database followed (see below).
+The views of this build were committed at ea9d36f. A whole sign-off run with
+``--record`` on the same database and commit ended::
+
+    SIGNOFF PASS plaice_ie: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+and its figures were committed at 728b86d.
 
 .. list-table::
    :header-rows: 1

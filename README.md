@@ -29,8 +29,9 @@ the tree buffers below the clock gates and balances the clock groups again in
 the routed ECO. Its build meets the power and insertion delay targets, but its
 skew is 0.4 ps over the target and its hold at FF is +3.1 ps, under the +5 ps
 that the release 1.1 targets keep, so it is not a release. The committed views
-are that build's, and it is signed off as recorded in the [run
-record](runs/2026-12-23-clock-balance-and-power.rst).
+are that build's (ea9d36f), and a whole sign-off run with `--record` on its
+database gave SIGNOFF PASS at that commit, as the [run
+record](runs/2026-12-23-clock-balance-and-power.rst) says.
 
 ## Targets and results
 
