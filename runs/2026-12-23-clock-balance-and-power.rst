@@ -260,7 +260,15 @@ The views of this build were committed at ea9d36f. A whole sign-off run with
 
     SIGNOFF PASS plaice_ie: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-and its figures were committed at 728b86d.
+and its figures were committed at 728b86d. At 728b86d, ``make signoff`` on the
+same build folder ran no flow stage, since every stage's inputs were unchanged,
+and ended::
+
+    SIGNOFF PASS plaice_ie: 30 passed; not applicable: frozen, antenna, levels, faults
+
+with every own script passed (scan shift, four-state reset check, stall report,
+target checks, clock breakdown). ``signoff run --release`` was not run on this
+build.
 
 .. list-table::
    :header-rows: 1

@@ -29,8 +29,10 @@ the tree buffers below the clock gates and balances the clock groups again in
 the routed ECO. Its build meets the power and insertion delay targets, but its
 skew is 0.4 ps over the target and its hold at FF is +3.1 ps, under the +5 ps
 that the release 1.1 targets keep, so it is not a release. The committed views
-are that build's (ea9d36f), and a whole sign-off run with `--record` on its
-database gave SIGNOFF PASS at that commit, as the [run
+are that build's (ea9d36f), a whole sign-off run with `--record` on its
+database gave SIGNOFF PASS at that commit, and `make signoff` at 728b86d on
+the same build folder, with every stage up to date, gave SIGNOFF PASS with
+every own script passed, as the [run
 record](runs/2026-12-23-clock-balance-and-power.rst) says.
 
 ## Targets and results
