@@ -88,8 +88,9 @@ set ram_hold_margin 25
 set clock_slew_limit_routed 55.0
 
 # Balance after routing
-# The routed ECO moves early gated groups and late free-running leaves into a window of
-# 45 ps below the latest gated register at the slow corner, 5 ps inside the 50 ps skew
-# target, unless the paths that a move slows keep less than 25 ps of setup slack there.
+# The routed ECO moves late free-running leaves down to the latest gated register, and
+# early gated groups into a window of 45 ps below the latest register that stays, at the
+# slow corner, 5 ps inside the 50 ps skew target, unless the paths that a move slows keep
+# less than 25 ps of setup slack there.
 set clock_skew_window 45.0
 set clock_setup_floor 25.0

@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] .. report.tcl]
 source [file join [file dirname [info script]] .. clock_lib.tcl]
 source [file join [file dirname [info script]] clock.tcl]
 set stage_start [clock seconds]
+set eco_script [file normalize [info script]]
 set eco_scripts [list [file normalize [file join [file dirname [info script]] .. lib.tcl]] \
   [file normalize [file join [file dirname [info script]] .. report.tcl]] \
   [file normalize [file join [file dirname [info script]] .. clock_lib.tcl]] \
@@ -340,16 +341,16 @@ proc buffer_delay {insts} {
 }
 
 # Plan the balance of a clock's groups on the current parasitics
-# The window ends at the latest gated register, which nothing here can make earlier. A
-# gated group that starts below the window gets delay buffers in front of its gate, each
-# the size of a chain stage, since a step of that delay serves. The free-running leaves
-# were balanced to the gated registers on placement estimates, and their chains of small
-# buffers slow down most once routed, so a free-running leaf loses stages of its chain
-# until it ends inside the window and its mean is nearest the gated registers' mean. A
-# gated group that was delayed at the tree stage likewise loses delay buffers while it
-# ends above that mean. No group leaves the window, and a step is left out where the
-# paths that it slows would keep less setup slack than the floor. Returns the gates with
-# their delay buffers to add, the chain stages to take out and the step's delay.
+# The free-running leaves were balanced to the gated registers on placement estimates,
+# and their chains of small buffers slow down most once routed, so a free-running leaf
+# loses stages of its chain until it ends at or below the latest gated register and its
+# mean is nearest the gated registers' mean. A gated group that was delayed at the tree
+# stage likewise loses delay buffers while it ends above that mean. The window then ends
+# at the latest register that these steps leave, which nothing here can make earlier, and
+# a gated group that starts below the window gets delay buffers in front of its gate.
+# No group leaves the window, and a step is left out where the paths that it slows would
+# keep less setup slack than the floor. Returns the gates with their delay buffers to add,
+# the chain stages to take out and the step's delay.
 proc plan_balance {port window floor} {
   set block [ord::get_db_block]
 
@@ -382,7 +383,7 @@ proc plan_balance {port window floor} {
   }
 
   # Measure the groups and the latest gated register
-  set upper -Inf
+  set gated_upper -Inf
   set gated {}
   set measured {}
   foreach group $groups {
@@ -392,15 +393,14 @@ proc plan_balance {port window floor} {
     set late [tcl::mathfunc::max {*}$times]
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     if {$kind eq "gate"} {
-      set upper [expr {max($upper, $late)}]
+      set gated_upper [expr {max($gated_upper, $late)}]
       lappend gated {*}$times
     }
     lappend measured [list $kind $owner $sinks $early $late $mean]
   }
-  if {$upper == -Inf} {
+  if {$gated_upper == -Inf} {
     return {}
   }
-  set lower [expr {$upper - $window}]
   set gated_mean [expr {[tcl::mathop::+ {*}$gated] / [llength $gated]}]
 
   # Find the chain stages above each free-running leaf, nearest the registers first
@@ -437,6 +437,7 @@ proc plan_balance {port window floor} {
   set step [buffer_delay $stages]
 
   # Find the delay buffers in front of each gate, nearest the gate first
+  # A new delay buffer is taken to delay its gate as much as those already in place.
   set delay_buffers {}
   foreach group $measured {
     lassign $group kind owner
@@ -455,47 +456,86 @@ proc plan_balance {port window floor} {
     dict set chains $owner $chain
     lappend delay_buffers {*}$chain
   }
-  set delay_step [expr {[llength $delay_buffers] ? [buffer_delay $delay_buffers] : Inf}]
-  puts [format "eco: %s window %.1f to %.1f ps, gated mean %.1f ps, chain stage %.1f ps, delay buffer %.1f ps" \
-    $port $lower $upper $gated_mean $step $delay_step]
+  set delay_step [expr {[llength $delay_buffers] ? [buffer_delay $delay_buffers] : $step}]
 
-  # Choose the steps
-  set delays {}
+  # Take chain stages out of the free-running leaves that end late or sit above the gated mean
+  set gated_lower [expr {$gated_upper - $window}]
   set removals {}
+  set moves {}
+  set upper -Inf
   foreach group $measured {
     lassign $group kind owner sinks early late mean
-    if {$kind eq "gate" && $early < $lower} {
-      set count [expr {min(int(ceil(($lower - $early) / $step)), int(floor(($upper - $late) / $step)))}]
-      set slack [register_slack $sinks OUTPUT]
-      set count [expr {min($count, int(floor(($slack - $floor) / $step)))}]
-      puts [format "eco: gate %s at %.1f to %.1f ps, launch slack %.1f ps, %d delay buffers" \
-        [$owner getName] $early $late $slack [expr {max($count, 0)}]]
-      if {$count > 0} {
-        lappend delays $owner $count
-      }
-    } elseif {$kind eq "gate" && $mean > $gated_mean && [llength [dict get $chains $owner]]} {
+    if {$kind ne "leaf"} {
+      continue
+    }
+    set count 0
+    if {($late > $gated_upper || $mean > $gated_mean) && [llength [dict get $chains $owner]]} {
       set chain [dict get $chains $owner]
-      set count [expr {min(int(round(($mean - $gated_mean) / $delay_step)), int(floor(($early - $lower) / $delay_step)), [llength $chain])}]
-      set slack [register_slack [concat $sinks [list [$owner findITerm CLK]]] INPUT]
-      set count [expr {min($count, int(floor(($slack - $floor) / $delay_step)))}]
-      puts [format "eco: gate %s at %.1f to %.1f ps, capture slack %.1f ps, %d of %d delay buffers out" \
-        [$owner getName] $early $late $slack [expr {max($count, 0)}] [llength $chain]]
-      if {$count > 0} {
-        lappend removals {*}[lrange $chain 0 [expr {$count - 1}]]
-      }
-    } elseif {$kind eq "leaf" && ($late > $upper || $mean > $gated_mean) && [llength [dict get $chains $owner]]} {
-      set chain [dict get $chains $owner]
-      set count [expr {max(int(ceil(($late - $upper) / $step)), int(round(($mean - $gated_mean) / $step)))}]
-      set count [expr {min($count, int(floor(($early - $lower) / $step)), [llength $chain])}]
+      set count [expr {max(int(ceil(($late - $gated_upper) / $step)), int(round(($mean - $gated_mean) / $step)))}]
+      set count [expr {min($count, int(floor(($early - $gated_lower) / $step)), [llength $chain])}]
       set slack [register_slack $sinks INPUT]
-      set count [expr {min($count, int(floor(($slack - $floor) / $step)))}]
+      set count [expr {max(0, min($count, int(floor(($slack - $floor) / $step))))}]
       puts [format "eco: leaf %s at %.1f to %.1f ps, capture slack %.1f ps, %d of %d chain stages out" \
-        [$owner getName] $early $late $slack [expr {max($count, 0)}] [llength $chain]]
+        [$owner getName] $early $late $slack $count [llength $chain]]
       if {$count > 0} {
         lappend removals {*}[lrange $chain 0 [expr {$count - 1}]]
       }
     }
+    dict set moves $owner [expr {-$count * $step}]
+    set upper [expr {max($upper, $late - $count * $step)}]
   }
+
+  # Close the window on the latest register that stays, and bring the gated groups into it
+  set upper [expr {max($upper, $gated_upper)}]
+  set lower [expr {$upper - $window}]
+  puts [format "eco: %s window %.1f to %.1f ps, gated mean %.1f ps, chain stage %.1f ps, delay buffer %.1f ps" \
+    $port $lower $upper $gated_mean $step $delay_step]
+  set delays {}
+  foreach group $measured {
+    lassign $group kind owner sinks early late mean
+    if {$kind ne "gate"} {
+      continue
+    }
+    set count 0
+    if {$early < $lower} {
+      set count [expr {min(int(ceil(($lower - $early) / $delay_step)), int(floor(($upper - $late) / $delay_step)))}]
+      set slack [register_slack $sinks OUTPUT]
+      set count [expr {max(0, min($count, int(floor(($slack - $floor) / $delay_step))))}]
+      puts [format "eco: gate %s at %.1f to %.1f ps, launch slack %.1f ps, %d delay buffers" \
+        [$owner getName] $early $late $slack $count]
+      if {$count > 0} {
+        lappend delays $owner $count
+      }
+      dict set moves $owner [expr {$count * $delay_step}]
+    } elseif {$mean > $gated_mean && [llength [dict get $chains $owner]]} {
+      set chain [dict get $chains $owner]
+      set count [expr {min(int(round(($mean - $gated_mean) / $delay_step)), int(floor(($early - $lower) / $delay_step)), [llength $chain])}]
+      set slack [register_slack [concat $sinks [list [$owner findITerm CLK]]] INPUT]
+      set count [expr {max(0, min($count, int(floor(($slack - $floor) / $delay_step))))}]
+      puts [format "eco: gate %s at %.1f to %.1f ps, capture slack %.1f ps, %d of %d delay buffers out" \
+        [$owner getName] $early $late $slack $count [llength $chain]]
+      if {$count > 0} {
+        lappend removals {*}[lrange $chain 0 [expr {$count - 1}]]
+      }
+      dict set moves $owner [expr {-$count * $delay_step}]
+    }
+  }
+
+  # Report the registers' arrivals that the plan expects
+  set low Inf
+  set high -Inf
+  set total 0.0
+  set registers 0
+  foreach group $measured {
+    lassign $group kind owner sinks early late mean
+    set move [expr {[dict exists $moves $owner] ? [dict get $moves $owner] : 0.0}]
+    set low [expr {min($low, $early + $move)}]
+    set high [expr {max($high, $late + $move)}]
+    set total [expr {$total + ($mean + $move) * [llength $sinks]}]
+    incr registers [llength $sinks]
+  }
+  puts [format "eco: %s plan of %d delay buffers and %d stages out expects %.1f to %.1f ps, mean %.1f ps, at %d registers" \
+    $port [tcl::mathop::+ 0 {*}[dict values $delays]] [llength $removals] $low $high [expr {$total / $registers}] $registers]
   return [list $delays $removals $step]
 }
 
@@ -525,36 +565,207 @@ proc apply_balance {port plan} {
   }
 }
 
-open_stage $flow_build/5_route.odb
-set block [ord::get_db_block]
-rename_instance_nets
+# Legalize the new and resized cells only
+proc legalize_changes {cells_before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
 
-# Time the routed design on parasitics extracted in a session of its own
+# Record the master and place of every cell
+proc cell_places {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $cells
+}
+
+# Report the new and resized cells
+proc report_changes {cells_before} {
+  set added {}
+  set resized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $cells_before $name]} {
+      dict incr added $master
+    } elseif {[lindex [dict get $cells_before $name] 0] ne $master} {
+      incr resized
+    }
+  }
+  set added_count [tcl::mathop::+ 0 {*}[dict values $added]]
+  puts "eco: $added_count cells added ([join [lmap {master count} $added {format "%d %s" $count $master}] {, }]), $resized resized"
+}
+
+# Drop the wires of every net whose pins changed or moved, and place the fillers again
+proc drop_changed_wires {before} {
+  set block [ord::get_db_block]
+  set changed 0
+  dict for {name members} [net_pins $block] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $members} {
+      continue
+    }
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
+  }
+  puts "eco: $changed nets to reroute"
+  global_route -end_incremental
+  filler_placement [fill_cells]
+}
+
+# Route the changed nets around the others, in shares from west to east
+# Even with the others held, the router keeps a whole pass of tiles' work at once: the
+# 1,066 nets of 533 hold buffers took it over 15 GB, and a third of them 10 GB. Each
+# share runs in a session of its own, with those routed before it held. Both nets of
+# every violation left are then routed again, with the rest held. Returns the routed
+# database.
+proc route_changes {database prefix parts} {
+  set reports {}
+  for {set part 1} {$part <= $parts} {incr part} {
+    run_session [list route_unrouted_nets $database objects/${prefix}_part$part.odb [expr {$parts - $part + 1}] {} \
+      reports/${prefix}_drc_part$part.rpt 4]
+    set database objects/${prefix}_part$part.odb
+    lappend reports $::flow_build/reports/${prefix}_drc_part$part.rpt
+  }
+  set round 0
+  while {[llength [set nets [lsort -unique [concat {*}[lmap report $reports {marker_nets $report}]]]]]} {
+    if {[incr round] > 3} {
+      error "eco: routing violations left on [llength $nets] nets after [expr {$round - 1}] rounds, see [lindex $reports end]"
+    }
+    puts "eco: rerouting [llength $nets] nets of the violations left"
+    run_session [list route_unrouted_nets $database objects/${prefix}_round$round.odb 1 $nets \
+      reports/${prefix}_drc_round$round.rpt 16]
+    set database objects/${prefix}_round$round.odb
+    set reports [list $::flow_build/reports/${prefix}_drc_round$round.rpt]
+  }
+  puts "eco: 0 routing violations left"
+  return $database
+}
+
+# Open a routed database with parasitics extracted in a session of its own
 # Extraction orders every wire of its database again, and the detailed router reads
 # the reordered wires as shorts, spacing and min-area errors: 4,067 in one 4 um tile
 # that had none, and 757,608 markers in the first pass after hold buffering. This
 # session keeps the wires as routed, and reads the SPEF that the other one writes.
-set step_start [clock seconds]
-run_session [list open_stage $flow_build/5_route.odb] rename_instance_nets \
-  [list extract_routed_parasitics $flow_build/5_route.spef]
-foreach corner {slow fast} {
-  read_spef -corner $corner $flow_build/5_route.spef
-}
-follow_clock_tree
-write_stage_reports $flow_build/reports/5_route
-step_done "extraction" $step_start
-
-# Plan the balance of each clock on the extracted parasitics
-set plans {}
-set balance_steps 0
-foreach port $clock_ports {
-  set plan [plan_balance $port $clock_skew_window $clock_setup_floor]
-  dict set plans $port $plan
-  lassign $plan delays removals
-  incr balance_steps [expr {[tcl::mathop::+ 0 {*}[dict values $delays]] + [llength $removals]}]
+# A SPEF that this stage wrote for the same database is read again.
+proc open_extracted {database} {
+  set spef [file rootname $database].spef
+  set step_start [clock seconds]
+  open_stage $::flow_build/$database
+  rename_instance_nets
+  if {![file exists $::flow_build/$spef]} {
+    run_session [list open_stage $::flow_build/$database] rename_instance_nets \
+      [list extract_routed_parasitics $::flow_build/$spef]
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::flow_build/$spef
+  }
+  follow_clock_tree
+  step_done "extraction" $step_start
 }
 
-# Keep the routed database when nothing fails
+# Run a phase of the ECO in an openroad session of its own
+# Each phase opens a routed database, so that it times on that database's extraction.
+proc run_phase {phase round database} {
+  set ::env(ECO_PHASE) $phase
+  set ::env(ECO_ROUND) $round
+  set ::env(ECO_INPUT) $database
+  exec openroad -exit -no_splash -no_init -threads [thread_count] $::eco_script >@ stdout 2>@ stderr
+}
+
+# The ECO runs in phases, each in a session of its own: rounds of clock balance, each
+# routed and extracted before the next one plans, then the repair of what is left. A
+# phase that reads a database routed in another session cannot open a second one, and a
+# session's memory is not given back until it ends.
+set eco_phase [expr {[info exists ::env(ECO_PHASE)] ? $::env(ECO_PHASE) : "stage"}]
+set eco_rounds 2
+
+if {$eco_phase eq "stage"} {
+  file mkdir $flow_build/objects
+  foreach file [concat [list $flow_build/5_route.spef] [glob -nocomplain $flow_build/objects/5_eco_*]] {
+    file delete $file
+  }
+  set database 5_route.odb
+  for {set round 1} {$round <= $eco_rounds} {incr round} {
+    run_phase balance $round $database
+    if {![file exists $flow_build/objects/5_eco_balance$round.odb]} {
+      break
+    }
+    set database objects/5_eco_balance$round.odb
+  }
+  run_phase repair 0 $database
+  step_done eco $stage_start
+  exit
+}
+
+set database $::env(ECO_INPUT)
+set round $::env(ECO_ROUND)
+open_extracted $database
+set block [ord::get_db_block]
+if {$database eq "5_route.odb"} {
+  write_stage_reports $flow_build/reports/5_route
+}
+
+# Balance the clock groups, routed before the next round plans or the repair reads them
+# The new clock nets have no parasitics until they are routed, so a repair that read
+# them at once would see the delayed groups' clocks early: hold into the delayed home
+# and halo entries then came out 2 ps short at the fast corner. The routing of the changed
+# nets also moves groups that the plan left alone, by up to 1.7 ps in one build.
+if {$eco_phase eq "balance"} {
+  set step_start [clock seconds]
+  set plans {}
+  set balance_steps 0
+  foreach port $clock_ports {
+    set plan [plan_balance $port $clock_skew_window $clock_setup_floor]
+    dict set plans $port $plan
+    lassign $plan delays removals
+    incr balance_steps [expr {[tcl::mathop::+ 0 {*}[dict values $delays]] + [llength $removals]}]
+  }
+  if {!$balance_steps} {
+    puts "eco: balance round $round, nothing to change"
+    exit
+  }
+  puts "eco: balance round $round, $balance_steps steps"
+  remove_fillers
+  set before [net_pins $block]
+  set cells_before [cell_places]
+  global_route -start_incremental
+  dict for {port plan} $plans {
+    apply_balance $port $plan
+  }
+  legalize_changes $cells_before
+  report_changes $cells_before
+  drop_changed_wires $before
+  save_stage $flow_build/objects/5_eco_balance${round}_placed.odb
+  step_done "balance round $round" $step_start
+  set step_start [clock seconds]
+  set routed [route_changes objects/5_eco_balance${round}_placed.odb 5_eco_balance$round 1]
+  file copy -force $flow_build/$routed $flow_build/objects/5_eco_balance$round.odb
+  step_done "routing of balance round $round" $step_start
+  exit
+}
+
+if {$eco_phase ne "repair"} {
+  error "eco: unknown phase $eco_phase"
+}
+
+# Keep the database when nothing fails
 set failing 0
 foreach corner {slow fast} {
   foreach side {max min} {
@@ -565,50 +776,22 @@ foreach corner {slow fast} {
 }
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 set slow [slow_clock_pins $clock_slew_limit_routed]
-if {!$failing && !$electrical && !$slow && !$balance_steps} {
-  file copy -force $flow_build/5_route.odb $flow_build/5_eco.odb
-  puts "eco: nothing to fix, wrote $flow_build/5_eco.odb unchanged"
-  step_done eco $stage_start
+if {!$failing && !$electrical && !$slow} {
+  puts "eco: nothing to repair"
+  run_session [list finish_eco $database]
   exit
 }
-puts "eco: $failing failing checks, $electrical slew or capacitance violations, $slow slow clock pins and $balance_steps balance steps"
+puts "eco: $failing failing checks, $electrical slew or capacitance violations and $slow slow clock pins"
 
 remove_fillers
 set before [net_pins $block]
-set cells_before {}
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+set cells_before [cell_places]
 
 # Repair on the extracted parasitics
 # Buffer removal and pin swaps are left out, so that every change shows as a new or
 # resized cell and its nets can be found for rerouting.
 set step_start [clock seconds]
 global_route -start_incremental
-
-# Balance the clock groups ahead of the other repairs
-# The registers of each delayed group are kept with the arrival that the plan expects.
-proc group_pins {gate} {
-  set pins {}
-  foreach leaf [tree_leaves [[$gate findITerm GCLK] getNet]] {
-    lappend pins {*}[lmap iterm [lindex $leaf 1] {sta_pin $iterm}]
-  }
-  return $pins
-}
-
-proc mean_arrival {pins} {
-  set times [lmap pin $pins {slow_arrival $pin}]
-  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-}
-
-set expected {}
-dict for {port plan} $plans {
-  lassign $plan delays removals step
-  foreach {gate count} $delays {
-    dict set expected $gate [expr {[mean_arrival [group_pins $gate]] + $count * $step}]
-  }
-  apply_balance $port $plan
-}
 
 # Hold the clock pins to the routed bound ahead of the other repairs
 # Sizing keeps a net's extracted parasitics, and a split leaves the edited nets with none,
@@ -623,122 +806,20 @@ for {set round 1} {$round <= $clock_slew_rounds} {incr round} {
 
 repair_design
 repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_pin_swap -verbose
-
-# Repair hold with a larger margin into the groups delayed above
-# Their new clock nets have no parasitics until they are routed, so their clocks read
-# early to the repair. Each group's registers and gate carry the difference between the
-# arrival that the plan expects and the one that the repair reads, plus 5 ps, as extra
-# hold uncertainty while the repair runs. With 5 ps alone, hold into the delayed home
-# entries came out at +2.9 ps at the fast corner once extracted.
-set balance_hold_margin 5.0
-set handle [open constraints/common.sdc]
-set found [regexp -line {^set_clock_uncertainty -hold (\S+)} [read $handle] -> uncertainty]
-close $handle
-if {!$found} {
-  error "eco: no hold uncertainty in constraints/common.sdc"
-}
-worst_slack -max
-worst_slack -min
-set extras {}
-dict for {gate arrival} $expected {
-  set extra [expr {max(0, $arrival - [mean_arrival [group_pins $gate]]) + $balance_hold_margin}]
-  puts [format "eco: %s held to %.1f ps more hold uncertainty" [$gate getName] $extra]
-  dict set extras $gate $extra
-}
-set delayed_pins {}
-dict for {gate extra} $extras {
-  set pins [concat [group_pins $gate] [list [sta_pin [$gate findITerm CLK]]]]
-  set_clock_uncertainty -hold [expr {$uncertainty + $extra}] $pins
-  lappend delayed_pins {*}$pins
-}
 repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -skip_pin_swap -verbose
-if {[llength $delayed_pins]} {
-  unset_clock_uncertainty -hold $delayed_pins
-}
 step_done "repair" $step_start
 
-# Legalize the new and resized cells only
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Report the new and resized cells
-set added {}
-set resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if {![dict exists $cells_before $name]} {
-    dict incr added $master
-  } elseif {[lindex [dict get $cells_before $name] 0] ne $master} {
-    incr resized
-  }
-}
-set added_count [tcl::mathop::+ 0 {*}[dict values $added]]
-puts "eco: $added_count cells added ([join [lmap {master count} $added {format "%d %s" $count $master}] {, }]), $resized resized"
-
-# Drop the wires of every net whose pins changed or moved
-set changed 0
-dict for {name members} [net_pins $block] {
-  if {[dict exists $before $name] && [dict get $before $name] eq $members} {
-    continue
-  }
-  set net [$block findNet $name]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr changed
-}
-puts "eco: $changed nets to reroute"
-global_route -end_incremental
-filler_placement [fill_cells]
-file mkdir $flow_build/objects
+legalize_changes $cells_before
+report_changes $cells_before
+drop_changed_wires $before
 save_stage $flow_build/objects/5_eco_placed.odb
 
-# Route the changed nets around the others, a quarter of them at a time
-# Even with the others held, the router keeps a whole pass of tiles' work at once: the
-# 1,066 nets of 533 hold buffers took it over 15 GB, and a third of them 10 GB. Each
-# quarter runs in a session of its own, west to east, with those routed before it held.
+# Route the changed nets, a quarter of them at a time
 set step_start [clock seconds]
-set parts 4
-set database objects/5_eco_placed.odb
-set reports {}
-for {set part 1} {$part <= $parts} {incr part} {
-  run_session [list route_unrouted_nets $database objects/5_eco_part$part.odb [expr {$parts - $part + 1}] {} \
-    reports/5_eco_drc_part$part.rpt 4]
-  set database objects/5_eco_part$part.odb
-  lappend reports $flow_build/reports/5_eco_drc_part$part.rpt
-}
-
-# Route both nets of every violation left again, with the rest held
-set round 0
-while {[llength [set nets [lsort -unique [concat {*}[lmap report $reports {marker_nets $report}]]]]]} {
-  if {[incr round] > 3} {
-    error "eco: routing violations left on [llength $nets] nets after [expr {$round - 1}] rounds, see [lindex $reports end]"
-  }
-  puts "eco: rerouting [llength $nets] nets of the violations left"
-  run_session [list route_unrouted_nets $database objects/5_eco_round$round.odb 1 $nets \
-    reports/5_eco_drc_round$round.rpt 16]
-  set database objects/5_eco_round$round.odb
-  set reports [list $flow_build/reports/5_eco_drc_round$round.rpt]
-}
-puts "eco: 0 routing violations left"
+set routed [route_changes objects/5_eco_placed.odb 5_eco 4]
 step_done "incremental routing" $step_start
 
 # Time the repaired design again and write it
 set step_start [clock seconds]
-run_session [list finish_eco $database]
+run_session [list finish_eco $routed]
 step_done "extraction" $step_start
-step_done eco $stage_start
