@@ -315,18 +315,29 @@ build.
      - 67,182
 
 Power and insertion delay met their targets here, and skew missed by 0.4 ps.
-Between the ECO's plan and the final extraction the latest register moved
-from 289.9 to 293.6 ps and the earliest from 244.9 to 243.2 ps, more than the
-window's 5 ps of margin. Hold at FF came out at +3.1 ps, under the +5 ps that
-the targets keep, on ``halo_record[9]`` into the delayed halo entry 1, whose
-expected and repaired arrivals agreed at SS (so it carried only the 5 ps).
-The difference was therefore larger at FF than the slow-corner reading shows.
+The ECO's log already reads the latest register at 293.6 ps in the plan, on
+the free-running leaf ``clk_balance_net5658``, whose chain kept its stages
+since the paths that it captures had 42.2 ps of setup slack, less than the
+25 ps floor and an 18 ps step; the window still ended at the latest gated
+register, 289.9 ps. The earliest register moved from the window's 244.9 ps to
+243.2 ps once the changed clock nets were routed, on lane 1's pipeline gate
+14, which the plan had left alone. (A first version of this record said that
+the latest register moved from 289.9 to 293.6 ps after the plan; the log shows
+otherwise.)
+
+Hold at FF came out at +3.1 ps, under the +5 ps that the targets keep, on
+``halo_record[9]`` into the delayed halo entry 1. The flow's own final report
+read +4.5 ps on the same path. Comparing sign-off's hold slack at FF with the
+flow's on the same database, endpoint by endpoint, for the 386 endpoints under
+10 ps: the 37 captured from input ports read 1.39 ps lower in sign-off, the
+others 0.05 ps or less apart. The run record "Clock balance rounds and port
+hold" takes this up.
 
 .. image:: images/2026-12-23-clock-balance-routed.png
    :width: 420
    :alt: Routed plaice_ie of the build of 1a9c71c, with the same floorplan as release 1.1
 
-What was not done: the balance was not measured again after its own routing,
-and the extra hold uncertainty was not taken at the fast corner. Both are the
-next steps. Release 1.1 stays at 6b1463d, which keeps every margin; this build
+What was not done here: the balance was not measured again after its own
+routing, and the window did not follow a late leaf that the plan could not
+move. Release 1.1 stays at 6b1463d, which keeps every margin; this build
 is signed off as the head of the repository.

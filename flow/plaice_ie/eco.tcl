@@ -86,7 +86,10 @@ proc run_session {args} {
     lappend lines [list proc $name [info args $name] [info body $name]]
   }
   lappend lines {*}$args
-  exec openroad -exit -no_splash -no_init -threads [thread_count] << [join $lines \n] >@ stdout 2>@ stderr
+  # A script read from standard input goes on after an error, so the whole script runs
+  # under catch, and an error ends the session with a failure.
+  set script "if {\[catch [list [join $lines \n]] message\]} {puts stderr \"eco: session failed: \$message\"; exit 1}"
+  exec openroad -exit -no_splash -no_init -threads [thread_count] << $script >@ stdout 2>@ stderr
 }
 
 # Set a net's guides aside, and put them back
@@ -627,6 +630,7 @@ proc drop_changed_wires {before} {
   puts "eco: $changed nets to reroute"
   global_route -end_incremental
   filler_placement [fill_cells]
+  return $changed
 }
 
 # Route the changed nets around the others, in shares from west to east
@@ -689,27 +693,39 @@ proc run_phase {phase round database} {
   exec openroad -exit -no_splash -no_init -threads [thread_count] $::eco_script >@ stdout 2>@ stderr
 }
 
-# The ECO runs in phases, each in a session of its own: rounds of clock balance, each
-# routed and extracted before the next one plans, then the repair of what is left. A
-# phase that reads a database routed in another session cannot open a second one, and a
-# session's memory is not given back until it ends.
+# The ECO runs in phases, each in a session of its own: rounds of clock balance, then
+# rounds of repair, each routed and extracted before the next one reads it. A
+# session keeps the one database that it opens, and its memory is not given back until
+# it ends.
 set eco_phase [expr {[info exists ::env(ECO_PHASE)] ? $::env(ECO_PHASE) : "stage"}]
-set eco_rounds 2
+set eco_balance_rounds 2
+set eco_repair_rounds 3
+set port_hold_margin 5.0
+set port_hold_offset 1.5
 
+file mkdir $flow_build/objects $flow_build/reports
 if {$eco_phase eq "stage"} {
-  file mkdir $flow_build/objects
   foreach file [concat [list $flow_build/5_route.spef] [glob -nocomplain $flow_build/objects/5_eco_*]] {
     file delete $file
   }
   set database 5_route.odb
-  for {set round 1} {$round <= $eco_rounds} {incr round} {
+  for {set round 1} {$round <= $eco_balance_rounds} {incr round} {
     run_phase balance $round $database
     if {![file exists $flow_build/objects/5_eco_balance$round.odb]} {
       break
     }
     set database objects/5_eco_balance$round.odb
   }
-  run_phase repair 0 $database
+  for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
+    run_phase repair $round $database
+    if {![file exists $flow_build/objects/5_eco_repair$round.odb]} {
+      break
+    }
+    set database objects/5_eco_repair$round.odb
+  }
+  set step_start [clock seconds]
+  run_session [list finish_eco $database]
+  step_done "extraction" $step_start
   step_done eco $stage_start
   exit
 }
@@ -765,7 +781,13 @@ if {$eco_phase ne "repair"} {
   error "eco: unknown phase $eco_phase"
 }
 
-# Keep the database when nothing fails
+# Repair in rounds, each routed and extracted before the next one reads it
+# Routing a round's changes moves its neighbours' wires too: in a trial the hold buffers
+# of the first round rerouted a net beside the halo_record[9] input, whose wire lost
+# 5.3 fF of coupling and its path into the halo entry 9.5 ps of hold (+14.2 to +4.7 ps).
+# A round runs while any check fails, hold at fast is under the repair margin, or hold
+# from an input port at fast is under the margin and the 1.39 ps that sign-off reads
+# those paths lower (see below), and leaves the database as it is otherwise.
 set failing 0
 foreach corner {slow fast} {
   foreach side {max min} {
@@ -774,14 +796,21 @@ foreach corner {slow fast} {
     }
   }
 }
+set hold_fast [worst_slack -corner fast -min]
+set port_paths [find_timing_paths -from [all_inputs] -path_delay min -corner fast]
+if {![llength $port_paths]} {
+  error "eco: no hold path from an input port"
+}
+set hold_port [tcl::mathfunc::min {*}[lmap path $port_paths {get_property $path slack}]]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 set slow [slow_clock_pins $clock_slew_limit_routed]
-if {!$failing && !$electrical && !$slow} {
-  puts "eco: nothing to repair"
-  run_session [list finish_eco $database]
+if {!$failing && !$electrical && !$slow && $hold_fast >= $hold_margin && $hold_port >= $hold_margin + $port_hold_offset} {
+  puts [format "eco: repair round %d, nothing to repair (hold WNS at fast %.1f ps, %.1f ps from input ports)" $round $hold_fast $hold_port]
   exit
 }
-puts "eco: $failing failing checks, $electrical slew or capacitance violations and $slow slow clock pins"
+puts [format "eco: repair round %d, %d failing checks, %d slew or capacitance violations, %d slow clock pins, hold WNS at fast %.1f ps, %.1f ps from input ports" \
+  $round $failing $electrical $slow $hold_fast $hold_port]
+set repair_round $round
 
 remove_fillers
 set before [net_pins $block]
@@ -806,20 +835,45 @@ for {set round 1} {$round <= $clock_slew_rounds} {incr round} {
 
 repair_design
 repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_pin_swap -verbose
+
+# Repair hold with a larger margin into the registers that capture input ports
+# Port budgets count from the register nearest the mean clock arrival, which sign-off
+# finds with one corner loaded and the flow with both. On the build of 1a9c71c sign-off
+# read every hold path from an input port 1.39 ps below the flow at FF, and every other
+# path within 0.05 ps. While the repair runs, the registers that capture an input port
+# within the margin carry 5 ps more hold uncertainty. Their nets are long and run side
+# by side, and the repair reads a new buffer's nets without wires: in a trial, routing a
+# second round of 10 hold buffers took a halo port path from the repair's +9 ps to +5.0 ps.
+set handle [open constraints/common.sdc]
+set found [regexp -line {^set_clock_uncertainty -hold (\S+)} [read $handle] -> uncertainty]
+close $handle
+if {!$found} {
+  error "eco: no hold uncertainty in constraints/common.sdc"
+}
+set port_captures {}
+foreach path [find_timing_paths -from [all_inputs] -path_delay min -corner fast -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max [expr {$hold_margin + $port_hold_margin}]] {
+  lappend port_captures [get_property $path endpoint_clock_pin]
+}
+set port_captures [lsort -unique $port_captures]
+puts "eco: [llength $port_captures] registers capture input ports with less than [expr {$hold_margin + $port_hold_margin}] ps of hold at fast"
+if {[llength $port_captures]} {
+  set_clock_uncertainty -hold [expr {$uncertainty + $port_hold_margin}] $port_captures
+}
 repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -skip_pin_swap -verbose
+if {[llength $port_captures]} {
+  unset_clock_uncertainty -hold $port_captures
+}
 step_done "repair" $step_start
 
 legalize_changes $cells_before
 report_changes $cells_before
-drop_changed_wires $before
-save_stage $flow_build/objects/5_eco_placed.odb
+set changed [drop_changed_wires $before]
+save_stage $flow_build/objects/5_eco_repair${repair_round}_placed.odb
 
-# Route the changed nets, a quarter of them at a time
+# Route the changed nets, in shares of at most 150
 set step_start [clock seconds]
-set routed [route_changes objects/5_eco_placed.odb 5_eco 4]
+set routed [route_changes objects/5_eco_repair${repair_round}_placed.odb 5_eco_repair$repair_round \
+  [expr {max(1, int(ceil($changed / 150.0)))}]]
+file copy -force $flow_build/$routed $flow_build/objects/5_eco_repair$repair_round.odb
 step_done "incremental routing" $step_start
-
-# Time the repaired design again and write it
-set step_start [clock seconds]
-run_session [list finish_eco $routed]
-step_done "extraction" $step_start
