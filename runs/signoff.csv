@@ -1,15 +1,15 @@
 name,figure,value
 plaice_ie,bench_sweep_cycles,19144
-plaice_ie,cell_area_um2,9468.05
+plaice_ie,cell_area_um2,9473.37
 plaice_ie,core_area_um2,27500.7
 plaice_ie,die_area_um2,28952.1
 plaice_ie,excepted_endpoints,272
 plaice_ie,exceptions,9
-plaice_ie,hold_slack_ns,0.003112
+plaice_ie,hold_slack_ns,0.006165
 plaice_ie,max_delays_ns,4.94118
 plaice_ie,period_ns,0.941176
-plaice_ie,power_mw,76.908
-plaice_ie,setup_slack_ns,0.026905
+plaice_ie,power_mw,76.9074
+plaice_ie,setup_slack_ns,0.030498
 plaice_ie,synth_cells,65019
 plaice_ie,timed_endpoints,42480
-plaice_ie,wire_length_um,378955
+plaice_ie,wire_length_um,379198
