@@ -5,8 +5,9 @@ The plan was reviewed before any design work, against the statement of work
 alone, by working concrete cases through it. A second reading of the plan
 later added the cases DR-11 to DR-15, the first whole sign-off run the
 cases DR-16 to DR-20, the release runs the cases DR-21 and DR-22, and the
-reading of release 1.0 the cases DR-23 to DR-26, and the first release 1.1
-build the cases DR-27 to DR-29. Each row gives the failing case, its
+reading of release 1.0 the cases DR-23 to DR-26, the first release 1.1
+build the cases DR-27 to DR-29, and the build of 1a9c71c the cases DR-30 to
+DR-32. Each row gives the failing case, its
 severity, the change made, and the test or run that covers it. Bench runs are
 named by their plusargs (for example ``test=stalls``). RTL assertions fail any
 bench run in which they fire.
@@ -285,3 +286,37 @@ bench run in which they fire.
        repair reads, plus 5 ps, as extra hold uncertainty.
      - the ECO trial on the first build's routed database and the release
        build (run record "Clock balance after routing and tree buffer sizing")
+   * - DR-30
+     - The routed ECO's balance window ended at the latest gated register
+       while a free-running leaf that the setup floor held ended later, and
+       routing the balance moved a group that it had left alone. Register
+       skew at SS was 50.4 ps in the build of 1a9c71c.
+     - low
+     - Up to two balance rounds, each routed and extracted before the next
+       one plans; the window ends at the latest register that the round
+       leaves. This replaces the extra hold uncertainty of DR-29, since the
+       repair now reads routed clocks.
+     - the trials and the build of 72052d6 in the run record "Clock balance
+       rounds and port hold", and ``make check-targets`` in every ``make
+       signoff``
+   * - DR-31
+     - Sign-off reads hold from input ports 1.39 ps below the flow at FF, and
+       routing the ECO's hold buffers moved the coupling of the long record
+       inputs, by up to 9.5 ps of hold on one path. Hold at FF was +3.1 ps on
+       ``halo_record[9]`` in the build of 1a9c71c.
+     - medium
+     - Up to three repair rounds, each routed and extracted; a round runs
+       while hold at FF is under 6 ps, or under 7.5 ps from an input port,
+       and registers that capture an input port within 11 ps carry 5 ps more
+       hold uncertainty while hold is repaired.
+     - the trials and the build of 72052d6 (run record "Clock balance rounds
+       and port hold"), and sign-off's hold at every corner
+   * - DR-32
+     - The ECO's routing and extraction sessions read their commands from
+       standard input, went on after an error and exited with 0, so a failed
+       session did not fail the stage.
+     - medium
+     - Each session's commands run under ``catch``, and an error ends the
+       session with a failure, which fails the stage.
+     - a session given an unknown command, run once by hand (run record
+       "Clock balance rounds and port hold"); not a test in the repository

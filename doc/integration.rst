@@ -7,12 +7,14 @@ page gives what you need to place the block, connect its supply and time it at
 the chip level. The ports and registers themselves are described in
 :doc:`interface`.
 
-The figures on this page come from the final database of release 1.1 (run
-record "Release 1.1"), which ``make signoff`` built from an empty build folder
-at commit bafb88b (``6_final.odb``, sha256 ``c01b59591127``). Release 1.1
-keeps the outline, the pins, the supply straps and the constraints of release
-1.0, but its clock tree is new, so the clock latencies and the hold margins
-below changed. Three runs on it are quoted, and each table names its own:
+The figures on this page come from the final database of release 1.2 (run
+record "Clock balance rounds and port hold"), which ``make signoff`` built from
+an empty build folder (commit 9d4cb84, its ECO stage at 72052d6;
+``6_final.odb``, sha256 ``36cf5732651a``). Release 1.2 keeps the outline, the
+pins, the supply straps and the constraints of releases 1.0 and 1.1, with the
+clock tree of release 1.1 balanced again after routing, so the clock latencies
+and the hold margins below changed. Three runs on it are quoted, and each
+table names its own:
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +25,8 @@ below changed. Three runs on it are quoted, and each table names its own:
      - ``make views`` on that database, in the same ``make signoff``; its
        abstract and timing models equal the ones committed under ``views/``
    * - sign-off run
-     - the whole sign-off run on that database, at commit b8d48bb
+     - the whole sign-off run with ``--record`` on that database, at commit
+       2276e0f
    * - port run
      - ``make port-slack`` on that database, which times each corner in an OpenROAD session of its own with the
        SPEF and the ``func`` constraints on the built tree, and reports the
@@ -40,10 +43,12 @@ Views
 two timing models into ``views/`` in the repository, and sign-off checks that
 the committed copies equal a fresh build. Run it, and commit ``views/``,
 whenever the final database changes. The committed models are those of the
-release 1.1 build. Two clean builds of release 1.0 on one machine at 8 threads
+release 1.2 build. Two clean builds of release 1.0 on one machine at 8 threads
 gave byte-equal final databases and views (see the run record "Release 1.0"),
 and the tree stage of release 1.1 gave a byte-equal database at 4 and at 8
-threads. A build on another machine was not tried and may give models that
+threads. The tree stage of the release 1.2 build was not byte-equal to that
+of an earlier build of the same tree flow at 8 threads (commit 1a9c71c), though
+their global-route figures were equal. A build on another machine was not tried and may give models that
 differ from the committed ones.
 
 .. list-table::
@@ -241,15 +246,15 @@ after a short ``rst_n`` pulse.
    * - ``clk``
      - 941.176 ps
      - 5 ns
-     - 204.5 to 302.7 ps
-     - 130.2 to 192.2 ps
-     - 271.6 / 203.1 / 165.0 ps
+     - 189.5 to 289.7 ps
+     - 120.5 to 186.8 ps
+     - 269.2 / 201.3 / 163.4 ps
    * - ``cfg_clk``
      - 4 ns
      - 5 ns
-     - 88.1 to 109.1 ps
-     - 53.3 to 61.9 ps
-     - 105.2 / 77.8 / 62.2 ps
+     - 88.0 to 109.2 ps
+     - 53.3 to 62.3 ps
+     - 105.7 / 78.2 / 62.6 ps
 
 The latencies of the models (views run) are the models' minimum and maximum
 clock tree paths, from an ideal edge at the pin, over the rising and falling
@@ -258,17 +263,14 @@ SDC's port driver in front of the pin, and the port budgets count from the
 register nearest it. Balance the chip's tree so that this mean lines up with
 the registers of the block's neighbors, which means treating the block's clock
 pin as a sink with the mean arrival as its insertion delay. The ``clk`` pin
-loads its driver with 13.9 fF at SS and 14.4 fF at FF, and ``cfg_clk`` with
-3.3 fF and 3.7 fF (views run). Against release 1.0 the spread of ``clk``
-latencies narrowed from 125.5 to 98.2 ps at SS and the mean stayed within
-0.4 ps, so a chip tree balanced to release 1.0's mean needs no change, but
-``cfg_clk`` now arrives 9.2 ps earlier at SS.
-
-The committed views at the head of the repository come from the build of
-commit 1a9c71c, which is not a release. Its mean ``clk`` arrival is 268.3,
-200.6 and 162.9 ps at SS, TT and FF (sign-off run), 3.3 ps earlier at SS than
-release 1.1's, and its hold at FF inside the block is +3.1 ps. The port slack
-below was not taken again on that build.
+loads its driver with 14.2 fF at SS and 14.7 fF at FF, and ``cfg_clk`` with
+3.4 fF and 3.9 fF (views run). The mean ``clk`` arrival is 2.4 ps earlier at SS
+than release 1.1's (271.6 ps) and 2.8 ps earlier than release 1.0's, so a chip
+tree balanced to either needs at most that much change; ``cfg_clk`` arrives
+within 0.5 ps of release 1.1. The models' ``clk`` latencies span 100.2 ps at
+SS (98.2 ps in release 1.1) because they include the RAMs, which the tree
+clocks ahead of the registers; the registers alone span 42.8 ps at SS (57.9 ps
+in release 1.1). Hold at FF inside the block is +6.2 ps (sign-off run).
 
 Port budgets
 ------------
@@ -320,8 +322,8 @@ Port slack and hold margin
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The slack that each interface keeps against its budget in ``func`` mode, in the
-port run, is given below in ps. Its worst setup slack, 34.7 ps at SS on the
-``halo_*`` inputs, equals the sign-off run's setup WNS; the two were not
+port run, is given below in ps. Its worst setup slack, 30.5 ps at SS on
+``force_ready``, equals the sign-off run's setup WNS; the two were not
 compared path by path for this release.
 
 .. list-table::
@@ -335,98 +337,99 @@ compared path by path for this release.
      - Hold TT
      - Hold FF
    * - ``halo_*`` inputs
-     - 34.7
-     - 133.4
-     - 189.0
-     - 31.5
-     - 18.1
-     - 7.6
+     - 64.8
+     - 155.2
+     - 205.3
+     - 49.8
+     - 25.0
+     - 12.8
    * - ``halo_ready``
-     - 100.0
-     - 172.1
-     - 214.9
-     - 207.4
-     - 144.9
-     - 103.5
+     - 136.0
+     - 201.4
+     - 239.6
+     - 195.4
+     - 135.7
+     - 96.9
    * - ``home_*`` inputs
-     - 178.3
-     - 280.8
-     - 339.7
-     - 28.2
-     - 16.2
-     - 12.1
+     - 201.9
+     - 297.2
+     - 351.8
+     - 49.9
+     - 25.7
+     - 13.3
    * - ``home_ready``
-     - 310.7
-     - 376.9
-     - 415.4
-     - 147.2
-     - 99.0
-     - 69.4
+     - 330.6
+     - 392.0
+     - 427.4
+     - 126.6
+     - 86.1
+     - 60.7
    * - ``force_ready``
-     - 40.3
-     - 178.7
-     - 249.5
-     - 69.2
-     - 47.9
-     - 35.4
+     - 30.5
+     - 170.0
+     - 241.9
+     - 87.1
+     - 59.4
+     - 43.4
    * - ``force_*`` outputs
-     - 206.9
-     - 279.8
-     - 321.8
-     - 82.0
-     - 54.0
-     - 36.5
+     - 221.1
+     - 297.6
+     - 336.5
+     - 94.8
+     - 63.9
+     - 44.2
    * - ``cfg_*`` inputs
-     - 1672.6
-     - 1758.5
-     - 1804.8
-     - 24.1
-     - 14.4
-     - 6.2
+     - 1647.8
+     - 1742.3
+     - 1791.6
+     - 40.5
+     - 25.8
+     - 14.7
    * - ``cfg_*`` outputs
-     - 1759.6
-     - 1826.5
-     - 1864.0
-     - 81.6
-     - 55.8
-     - 39.3
+     - 1762.5
+     - 1827.5
+     - 1864.8
+     - 82.9
+     - 55.6
+     - 39.0
    * - ``scan_in`` 0 to 7
-     - 151.4
-     - 262.8
-     - 317.3
-     - 113.5
-     - 75.3
-     - 50.6
+     - 168.1
+     - 261.2
+     - 313.7
+     - 115.0
+     - 73.9
+     - 48.6
    * - ``scan_in[8]``
-     - 2057.8
-     - 2149.9
-     - 2201.9
-     - 212.5
-     - 145.9
-     - 108.0
+     - 2059.9
+     - 2152.5
+     - 2203.8
+     - 207.6
+     - 143.5
+     - 106.7
    * - ``scan_out`` 0 to 7
-     - 204.6
-     - 299.9
-     - 346.8
-     - 138.1
-     - 95.6
-     - 71.1
+     - 179.0
+     - 284.5
+     - 339.4
+     - 136.1
+     - 95.8
+     - 72.1
    * - ``scan_out[8]``
-     - 2125.3
-     - 2199.8
-     - 2239.9
-     - 201.6
-     - 142.6
-     - 105.6
+     - 2116.9
+     - 2193.3
+     - 2234.6
+     - 211.4
+     - 148.7
+     - 110.1
 
 The hold slack is the margin that the block leaves for its neighbors. At an
 input it is how far ahead of the block's mean clock arrival a neighbor's data
 may change. At an output it is how long after that arrival the block's output
 holds its old value, which covers the hold time of the neighbor's register and
 any lag of its clock behind the block's. The flow repairs hold with 6 ps of
-margin at global route, and at the fast corner the halo, home and
-configuration inputs keep only 6.2 to 12.1 ps (6.1 to 11.6 ps in release 1.0),
-so keep the skew between the
+margin at global route and in the routed ECO (11 ps into the registers that
+capture an input port), and at the fast corner the halo, home and
+configuration inputs keep 12.8 to 14.7 ps (6.2 to 12.1 ps in release 1.1,
+6.1 to 11.6 ps in release 1.0), so keep the skew between the
 block's registers and those of its neighbors below that, or add delay on the
 neighbors' side. Flat timing can read a block's hold a few picoseconds worse
 than the block alone, so time the configuration and halo inputs flat at the

@@ -897,35 +897,52 @@ ECO therefore balances the groups of ``clk`` again on the extracted
 parasitics, ahead of its other repairs.
 
 Arrivals are taken midway between the early and the late arrival at the slow
-corner, as ``make check-targets`` takes them. The window ends at the latest
-gated register, which the ECO cannot make earlier, and is 45 ps wide, 5 ps
-inside the 50 ps skew target.
+corner, as ``make check-targets`` takes them. The ECO runs up to two balance
+rounds before it repairs anything else. Each round plans on the extraction of
+the database that it opens, makes its changes, and routes the changed nets
+with every other net held; the next round, or the repair, extracts the result
+again. A round that finds nothing to change ends the balance.
 
-#. A gated group that starts below the window gets BUFx2 delay buffers in
-   front of its gate, as many as bring its earliest register into the window
-   without taking its latest out. A BUFx2 that drives one buffer input adds
-   about 18 ps at the slow corner, which the ECO measures on the balance
-   chains.
 #. A free-running leaf loses stages of its balance chain, nearest the
-   registers first, until it ends inside the window and its mean is nearest
-   the mean of the gated registers. A gated group that was delayed at the tree
-   stage and ends above that mean likewise loses delay buffers.
+   registers first, until it ends at or below the latest gated register and
+   its mean is nearest the mean of the gated registers. A gated group that was
+   delayed at the tree stage and ends above that mean likewise loses delay
+   buffers.
+#. The window ends at the latest register that these steps leave, which the
+   ECO cannot make earlier, and is 45 ps wide, 5 ps inside the 50 ps skew
+   target. A gated group that starts below it gets BUFx2 delay buffers in
+   front of its gate, as many as bring its earliest register into the window
+   without taking its latest out, each counted at the delay that the delay
+   buffers already in front of gates show (28.4 ps at the slow corner on the
+   builds of 1a9c71c and 72052d6).
 #. A step is left out where the paths that it slows would keep less than
    25 ps of setup slack at the slow corner: the paths launched by a delayed
    group, or captured by a group that is made earlier.
 
-The new delay buffers' nets have no parasitics until they are routed, so the
-hold repair reads the delayed groups' clocks early. While it runs, each
-delayed group's registers and gate carry extra hold uncertainty: the arrival
-that the plan expects less the one that the repair reads, plus 5 ps.
+The repair then runs in up to three rounds, each routed and extracted before
+the next one reads it. A round runs while a check fails, hold at FF is under
+the 6 ps repair margin, or hold from an input port is under 7.5 ps. Routing a
+round's buffers moves its neighbours' wires, and the long record inputs lose
+or gain coupling: one halo input path went from +14.2 to +4.7 ps of hold at FF
+that way in a trial. Sign-off also reads hold from input ports 1.39 ps lower
+than the flow at FF, since it finds the port budgets' reference register with
+one corner loaded (run record "Clock balance rounds and port hold"). While
+hold is repaired, the registers that capture an input port within 11 ps
+therefore carry 5 ps more hold uncertainty.
 
-In the build of commit 1a9c71c (``make signoff`` from an empty build folder)
-the ECO delayed nine gated groups and took 36 chain stages out, against a
-window of 244.9 to 289.9 ps. The final database read 50.4 ps of register skew
-(243.2 to 293.6 ps) and 268.3 ps of insertion delay at SS, since routing the
-changes moved both ends, and hold at FF ended at +3.1 ps into a delayed halo
-entry. The allowance above is read at the slow corner only, which did not
-cover the fast corner there.
+In the build of commit 1a9c71c, whose ECO balanced in one unrouted step, the
+final database read 50.4 ps of register skew (243.2 to 293.6 ps): the plan
+left a free-running leaf at 293.6 ps, held by the setup floor, while its window
+ended at 289.9 ps, and routing moved the earliest group 2.7 ps below the
+window. Hold at FF ended at +3.1 ps on an input port path.
+
+In the release 1.2 build (``make signoff`` from an empty build folder, ECO of
+commit 72052d6) the first balance round delayed 15 gated groups and took 36
+chain stages out, the second took 4 more out, and the final database read
+42.8 ps of register skew (247.1 to 289.8 ps, as the second round's plan
+expected) and 269.2 ps of insertion delay at SS. Two repair rounds added 288
+and 6 hold buffers, and sign-off read hold at FF of +6.2 ps, on a
+register-to-register path.
 
 Modes and scan
 --------------
@@ -1254,19 +1271,28 @@ so it is left to the routed ECO. For setup, extraction gave back 16.3 to
    * - Repair
      - Tree stage
      - Global-route stage
+     - Routed ECO
    * - hold, RAM inputs
      - 25 ps
      - 25 ps
+     - 6 ps
+   * - hold, registers that capture an input port within 11 ps
+     - 6 ps
+     - 6 ps
+     - 11 ps
    * - hold, every other endpoint
+     - 6 ps
      - 6 ps
      - 6 ps
    * - setup
      - 10 ps
      - 0 ps
+     - 0 ps
 
 ``repair_timing`` takes one hold margin, so the RAM clock pins carry the
 difference as extra hold uncertainty while the hold repair runs, and the
-constraints are read unchanged afterwards. The 6 ps margin also covers the top
+constraints are read unchanged afterwards; the routed ECO does the same for the
+registers that capture input ports (see Balance after routing). The 6 ps margin also covers the top
 level, where flat timing can read a block's hold a few picoseconds worse than
 the block alone.
 The measured losses belong to one build, and the RAM figures to its tree. The

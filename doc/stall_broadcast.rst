@@ -43,9 +43,9 @@ a port, so no figure here rests on the RAMs' typical-only timing model.
 
 The tables are written by ``scripts/stall_report.tcl`` (``make stall-report``)
 and copied here unchanged. They come from the final database of the release
-1.1 build, built by ``make signoff`` from an empty build folder at commit
-bafb88b (``6_final.odb``, sha256 ``c01b59591127``, with its ``6_final.spef``),
-in the same ``make signoff``.
+1.2 build, built by ``make signoff`` from an empty build folder (commit
+9d4cb84, its ECO stage at 72052d6; ``6_final.odb``, sha256 ``36cf5732651a``,
+with its ``6_final.spef``), in the same ``make signoff``.
 
 Fanout and depth
 ----------------
@@ -144,6 +144,7 @@ Fanout and depth
      - 7
      - 25
 
+
 Slack by corner
 ---------------
 
@@ -158,79 +159,80 @@ Slack by corner
      - Hold TT (ps)
      - Hold FF (ps)
    * - sequencer stall
-     - 148.8
-     - 372.5
-     - 498.1
-     - 150.5
-     - 101.3
-     - 73.4
+     - 154.5
+     - 377.2
+     - 501.8
+     - 151.5
+     - 101.8
+     - 73.7
    * - lane 0 stream stall
-     - 549.6
-     - 657.7
-     - 720.2
-     - 121.3
-     - 81.0
-     - 58.2
+     - 569.1
+     - 671.4
+     - 730.4
+     - 121.7
+     - 81.3
+     - 58.4
    * - lane 0 slot stall
-     - 335.6
-     - 509.1
-     - 606.4
-     - 118.0
-     - 83.3
-     - 64.7
+     - 323.1
+     - 498.2
+     - 596.1
+     - 118.7
+     - 85.8
+     - 68.3
    * - lane 0 front stall
-     - 193.6
-     - 412.1
-     - 533.0
-     - 109.4
-     - 75.1
-     - 54.1
+     - 178.4
+     - 399.5
+     - 524.2
+     - 112.6
+     - 77.5
+     - 56.0
    * - lane 1 stream stall
-     - 514.9
-     - 638.3
-     - 704.9
-     - 117.8
-     - 77.7
-     - 54.7
+     - 513.3
+     - 637.8
+     - 703.6
+     - 118.7
+     - 78.4
+     - 55.4
    * - lane 1 slot stall
-     - 331.3
-     - 509.3
-     - 608.1
-     - 115.8
-     - 76.8
-     - 55.1
+     - 335.0
+     - 513.1
+     - 611.1
+     - 105.2
+     - 70.0
+     - 50.7
    * - lane 1 front stall
-     - 145.4
-     - 379.1
-     - 512.4
-     - 112.5
-     - 79.2
-     - 61.2
+     - 143.8
+     - 378.5
+     - 510.9
+     - 128.5
+     - 89.9
+     - 67.7
    * - lane 0 S0 record
-     - 107.1
-     - 350.8
-     - 481.4
-     - 27.0
-     - 17.0
-     - 10.6
+     - 73.5
+     - 325.9
+     - 465.2
+     - 41.5
+     - 30.8
+     - 22.9
    * - lane 1 S0 record
-     - 75.6
-     - 314.8
-     - 446.7
-     - 40.7
-     - 26.4
-     - 12.9
+     - 87.8
+     - 322.4
+     - 451.0
+     - 33.4
+     - 20.6
+     - 12.4
+
 
 Reading the tables
 ------------------
 
 The slow corner binds setup. The worst copies there are the two stream
-broadcasts, with 107.1 ps (lane 0) and 75.6 ps (lane 1) of slack: each of their
+broadcasts, with 73.5 ps (lane 0) and 87.8 ps (lane 1) of slack: each of their
 64 bits reaches the lane's slots and its lane front through up to 7 buffers and
-26 cells, on nets of at most 22 loads. The stall copies keep at least 145.4 ps
+26 cells, on nets of at most 22 loads. The stall copies keep at least 143.8 ps
 (lane 1's front copy). The sequencer's copy has the widest stall net, with 47
-loads, and keeps 148.8 ps.
+loads, and keeps 154.5 ps.
 
 The fast corner binds hold. Every copy meets hold at every corner, the least
-being 10.6 ps on lane 0's stream broadcast at FF. The scan paths that leave
+being 12.4 ps on lane 1's stream broadcast at FF. The scan paths that leave
 these registers are not counted here; they meet hold in the same sign-off run.

@@ -328,3 +328,33 @@ the standard-cell area without taps, fill and macros.
      - 0
      - 0
      - 9,468
+   * - :doc:`2026-12-23-balance-rounds` (balance rounds on the head's route)
+     - ECO of 9d4cb84 on 1a9c71c's route
+     - routed ECO
+     - 67,141
+     - +26.7
+     - 0
+     - +4.7
+     - 
+     - 0
+     - 9,465
+   * - :doc:`2026-12-23-balance-rounds` (third repair round, 5 ps port margin)
+     - ECO of 72052d6, one round on the trial's output
+     - routed ECO
+     - 
+     - 
+     - 
+     - +6.2
+     - 
+     - 0
+     - 
+   * - :doc:`2026-12-23-balance-rounds` (release 1.2 build)
+     - 9d4cb84, ECO of 72052d6
+     - whole sign-off run
+     - 67,255
+     - +30.5
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 9,473
