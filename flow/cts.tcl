@@ -491,6 +491,49 @@ foreach ram $rams {
 }
 step_done "RAM clocks" $step_start
 
+# Hang each spare flop on the nearest free-running leaf
+# The tree builder clusters a spare flop with its neighbours, but the balance chains then
+# leave some on a leaf whose driver is farther than another's. A flop that an ECO takes
+# into use should start on the nearest leaf. Most registers are gated, so the nearest
+# free-running leaf can be far, and the move comes before the slew repair, and again after
+# it for the twins that the repair adds.
+proc hang_spare_flops {port} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach leaf [tree_leaves [[$block findBTerm $port] getNet]] {
+    lassign $leaf net sinks
+    set driver [net_driver $net]
+    set logic_sinks [lsearch -all -inline -not -glob [lmap iterm $sinks {[$iterm getInst] getName}] spare_g*]
+    if {$driver ne "NULL" && [llength $logic_sinks]} {
+      lappend leaves [list $net $driver]
+    }
+  }
+  set moved 0
+  set farthest 0.0
+  foreach inst [$block getInsts] {
+    if {![string match spare_g* [$inst getName]] || ![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set best ""
+    foreach leaf $leaves {
+      set reach [distance [lindex $leaf 1] $clock_pin]
+      if {$best eq "" || $reach < [lindex $best 1]} {
+        set best [list [lindex $leaf 0] $reach]
+      }
+    }
+    set farthest [expr {max($farthest, [lindex $best 1])}]
+    if {[$clock_pin getNet] ne [lindex $best 0]} {
+      $clock_pin disconnect
+      $clock_pin connect [lindex $best 0]
+      incr moved
+    }
+  }
+  puts [format "cts: %d spare flops moved to a nearer leaf of %d, farthest leaf driver %.1f um" $moved [llength $leaves] $farthest]
+}
+
+hang_spare_flops [lindex $scan_chains 0]
+
 # Hold the clock pins of registers and RAMs to the slew limit
 set step_start [clock seconds]
 for {set round 1} {$round <= $clock_slew_rounds} {incr round} {
@@ -503,6 +546,7 @@ for {set round 1} {$round <= $clock_slew_rounds} {incr round} {
   }
 }
 step_done "clock slew" $step_start
+hang_spare_flops [lindex $scan_chains 0]
 
 # Stitch the scan chains along the tree
 set step_start [clock seconds]
@@ -530,7 +574,7 @@ step_done "hold repair" $step_start
 # Legalize the repair
 set step_start [clock seconds]
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 step_done "detailed placement" $step_start
 

@@ -52,8 +52,8 @@ $(FLOW_BUILD)/stamps/floorplan.sha: $(FLOW_BUILD)/synth.v $(FLOW_SDC) $(FLOW_SET
 $(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/stamps/floorplan.sha
 	$(call flow_run,2_floorplan,$(FLOW_OPENROAD) flow/floorplan.tcl)
 
-$(FLOW_BUILD)/stamps/place.sha: $(FLOW_BUILD)/2_floorplan.odb $(FLOW_SDC) $(FLOW_SETTINGS) flow/place.tcl flow/scan.tcl flow/report.tcl \
-  flow/$(FLOW_DESIGN)/pins.tcl flow-force
+$(FLOW_BUILD)/stamps/place.sha: $(FLOW_BUILD)/2_floorplan.odb $(FLOW_SDC) $(FLOW_SETTINGS) flow/place.tcl flow/scan.tcl flow/spares.tcl flow/mirror.tcl flow/report.tcl \
+  $(addprefix flow/$(FLOW_DESIGN)/,pins.tcl spares.tcl) flow-force
 	$(flow_stamp)
 
 $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/stamps/place.sha
@@ -73,7 +73,7 @@ $(FLOW_BUILD)/reports/3_congestion.rpt: $(FLOW_BUILD)/stamps/congestion.sha
 
 congestion: $(FLOW_BUILD)/reports/3_congestion.rpt
 
-$(FLOW_BUILD)/stamps/cts.sha: $(FLOW_BUILD)/3_place.odb $(FLOW_SDC) $(FLOW_SETTINGS) flow/cts.tcl flow/clock_lib.tcl flow/scan.tcl \
+$(FLOW_BUILD)/stamps/cts.sha: $(FLOW_BUILD)/3_place.odb $(FLOW_SDC) $(FLOW_SETTINGS) flow/cts.tcl flow/clock_lib.tcl flow/scan.tcl flow/mirror.tcl \
   flow/report.tcl flow/$(FLOW_DESIGN)/clock.tcl flow-force
 	$(flow_stamp)
 

@@ -10,6 +10,7 @@ proc picture_group {name} {
     g_lane* { return "lane_[string index $unit 7]" }
     g_ram* { return record_ram }
     u_config* - u_reset_sync { return configuration }
+    spare_g* { return spares }
     u_* { return [string range $unit 2 end] }
     default { return buffers }
   }

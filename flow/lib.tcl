@@ -4,6 +4,7 @@ set flow_home $::env(FLOW_HOME)
 set flow_platform $flow_home/platforms/asap7
 set flow_build $::env(FLOW_BUILD)
 set flow_design $::env(FLOW_DESIGN)
+set flow_scripts [file dirname [info script]]
 source [file join [file dirname [info script]] $flow_design setup.tcl]
 
 # List the Liberty files of one corner (SS, TT or FF)
@@ -142,6 +143,42 @@ proc free_scan_enable {} {
 
 proc hold_scan_enable {} {
   set_case_analysis 0 [get_ports $::scan_enable_port]
+}
+
+# Mirror cells for wire length in a session of its own
+# optimize_mirroring breaks ties in an order that follows the session's history, so two
+# runs of the tree stage from one placement ended with one hold buffer flipped apart. In a
+# session that has only read the database it repeats exactly, so the cells are mirrored
+# there and the orientations copied back.
+proc mirror_cells {} {
+  set input $::flow_build/objects/mirror_input.odb
+  set output $::flow_build/objects/mirror_orients.txt
+  file mkdir [file dirname $input]
+  file delete -force $output
+  write_db $input
+  exec env MIRROR_INPUT=$input MIRROR_OUTPUT=$output openroad -exit -no_splash -no_init -threads 1 \
+    $::flow_scripts/mirror.tcl >@ stdout 2>@ stderr
+  set block [ord::get_db_block]
+  set handle [open $output]
+  set flipped 0
+  while {[gets $handle line] >= 0} {
+    if {![regexp {^(\S+) (\S+)$} $line -> name orientation]} {
+      error "flow: unparsed mirroring line: $line"
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "flow: mirroring names $name, which the database lacks"
+    }
+    if {[$inst getOrient] ne $orientation} {
+      set location [$inst getLocation]
+      $inst setOrient $orientation
+      $inst setLocation {*}$location
+      incr flipped
+    }
+  }
+  close $handle
+  file delete $input
+  puts "flow: mirrored $flipped cells"
 }
 
 # Write a database under a temporary name, then move it into place

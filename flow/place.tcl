@@ -4,9 +4,14 @@ source [file join [file dirname [info script]] lib.tcl]
 source [file join [file dirname [info script]] $flow_design pins.tcl]
 source [file join [file dirname [info script]] report.tcl]
 source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] spares.tcl]
+source [file join [file dirname [info script]] $flow_design spares.tcl]
 set stage_start [clock seconds]
 
 open_stage $flow_build/2_floorplan.odb
+
+# Fix the spare groups in place before the placer runs
+insert_spare_cells $spare_mix $spare_flop [lindex $scan_chains 0] $scan_enable_port $spare_pitch $spare_reach
 
 # Place once without the pins
 set step_start [clock seconds]
@@ -56,7 +61,7 @@ step_done "design repair" $step_start
 # Legalize
 set step_start [clock seconds]
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 step_done "detailed placement" $step_start
 

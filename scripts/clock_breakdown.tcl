@@ -604,6 +604,8 @@ proc measure {} {
       incr rows_read
       if {[dict exists $roles $name]} {
         set role [dict get $roles $name]
+      } elseif {[string match spare_g* $name]} {
+        set role [expr {[string match SDF* $cell] ? "spare flop" : "spare gate"}]
       } else {
         set master [[ord::get_db] findMaster $cell]
         if {$master eq "NULL"} {

@@ -10,11 +10,11 @@ OWN_ENV := FLOW_HOME=$(or $(FLOW_HOME),/opt/orfs/flow) FLOW_DESIGN=$(or $(FLOW_D
   FLOW_BUILD=$(or $(FLOW_BUILD),build/plaice_ie) OWN_DATABASE=$(OWN_DATABASE) OWN_OUT=$(OWN_DIR) \
   OWN_SPEF=$(OWN_SPEF)
 OWN_OPENROAD := timeout $(OWN_TIMEOUT) openroad -exit -no_splash -no_init -threads $(OWN_THREADS)
-OWN_PROGRESS := awk '/^(scan-shift|xcheck|stall-report|check-targets|port-slack|clock-breakdown):|^(SCAN SHIFT|XCHECK) / { print; fflush() }'
+OWN_PROGRESS := awk '/^(scan-shift|xcheck|stall-report|check-targets|check-spares|port-slack|clock-breakdown):|^(SCAN SHIFT|XCHECK) / { print; fflush() }'
 
-.PHONY: own-scripts scan-shift xcheck stall-report check-targets port-slack clock-breakdown
+.PHONY: own-scripts scan-shift xcheck stall-report check-targets check-spares port-slack clock-breakdown
 
-own-scripts: scan-shift xcheck stall-report check-targets clock-breakdown
+own-scripts: scan-shift xcheck stall-report check-targets check-spares clock-breakdown
 
 # Run one script with its log, printing progress lines only
 # $(1) is the log name, $(2) the command.
@@ -43,6 +43,10 @@ stall-report: $(OWN_DATABASE) $(OWN_SPEF)
 # Vt mix, clock skew and insertion delay
 check-targets: $(OWN_DATABASE) $(OWN_SPEF)
 	$(call own_run,check-targets,$(OWN_ENV) $(OWN_OPENROAD) scripts/check_targets.tcl)
+
+# Spare groups, their share of the cells, their reach, and the spare flops' clock and scan
+check-spares: $(OWN_DATABASE)
+	$(call own_run,check-spares,$(OWN_ENV) $(OWN_OPENROAD) scripts/check_spares.tcl)
 
 # Worst setup and hold slack of every port group, one corner in each session
 port-slack: $(OWN_DATABASE) $(OWN_SPEF)
