@@ -494,17 +494,17 @@ step_done "RAM clocks" $step_start
 # Hang each spare flop on the nearest free-running leaf
 # The tree builder clusters a spare flop with its neighbours, but the balance chains then
 # leave some on a leaf whose driver is farther than another's. A flop that an ECO takes
-# into use should start on the nearest leaf. Most registers are gated, so the nearest
-# free-running leaf can be far, and the move comes before the slew repair, and again after
-# it for the twins that the repair adds.
+# into use should start on the nearest leaf. The move comes before the slew repair, and
+# again after it for the twins that the repair adds. Leaves that hold only spare flops
+# count, since most registers are gated and the nearest leaf with a working register
+# can lie 105 um away, which left clock pins at 113 ps of slew in a trial.
 proc hang_spare_flops {port} {
   set block [ord::get_db_block]
   set leaves {}
   foreach leaf [tree_leaves [[$block findBTerm $port] getNet]] {
     lassign $leaf net sinks
     set driver [net_driver $net]
-    set logic_sinks [lsearch -all -inline -not -glob [lmap iterm $sinks {[$iterm getInst] getName}] spare_g*]
-    if {$driver ne "NULL" && [llength $logic_sinks]} {
+    if {$driver ne "NULL"} {
       lappend leaves [list $net $driver]
     }
   }

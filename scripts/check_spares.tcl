@@ -231,7 +231,7 @@ while {[llength $queue]} {
     set master [[$iterm getInst] getMaster]
     if {[regexp {^(BUF|INV)} [$master getName]]} {
       lappend queue [[driver_of_inst [$iterm getInst]] getNet]
-    } elseif {![$master isBlock] && [$master isSequential] && ![string match ICG* [$master getName]] && ![string match spare_g* [[$iterm getInst] getName]]} {
+    } elseif {![$master isBlock] && [$master isSequential] && ![string match ICG* [$master getName]]} {
       incr registers
     }
   }
