@@ -7,7 +7,8 @@ later added the cases DR-11 to DR-15, the first whole sign-off run the
 cases DR-16 to DR-20, the release runs the cases DR-21 and DR-22, and the
 reading of release 1.0 the cases DR-23 to DR-26, the first release 1.1
 build the cases DR-27 to DR-29, and the build of 1a9c71c the cases DR-30 to
-DR-32. Each row gives the failing case, its
+DR-32, and the reading of release 1.2 and the spare cells of release 1.3 the
+cases DR-33 to DR-36. Each row gives the failing case, its
 severity, the change made, and the test or run that covers it. Bench runs are
 named by their plusargs (for example ``test=stalls``). RTL assertions fail any
 bench run in which they fire.
@@ -320,3 +321,52 @@ bench run in which they fire.
        session with a failure, which fails the stage.
      - a session given an unknown command, run once by hand (run record
        "Clock balance rounds and port hold"); not a test in the repository
+   * - DR-33
+     - The release 1.2 build took its tree stage from one commit and its routed
+       ECO from another, and two runs of the tree stage from one placement at
+       8 threads wrote different databases. A metal-only ECO needs a base that
+       rebuilds exactly.
+     - high
+     - Saved in stages, the two runs were equal up to ``optimize_mirroring``,
+       which flipped one hold buffer differently: its tie order follows the
+       session's history, while a fresh session that has only read the
+       database repeats exactly. Placement and the tree stage now mirror in a
+       session of their own (``flow/mirror.tcl``) and copy the orientations
+       back.
+     - three runs of the tree stage from one placement of 818a88e (two extra
+       runs and the build's own), all with sha256 ``60e9dd895d76``; run record
+       "Spare cells and a repeatable base"
+   * - DR-34
+     - The specification's clock and hold-buffer breakdowns came from the
+       release 1.1 build while the README reported release 1.2.
+     - low
+     - The specification now gives one breakdown, from the build that the
+       README's figures come from, and the earlier ones stay in their run
+       records.
+     - ``make clock-breakdown`` in the release 1.3 ``make signoff``
+   * - DR-35
+     - Most registers are gated, so a spare flop's nearest leaf that clocks a
+       working register lay up to 105 um away. Moving the spare flops there
+       left clock pins at 113 ps of slew and the latest ``clk`` arrival at the
+       end of the tree stage at 446.6 ps, against 363.6 ps with the spare
+       flops where the tree builder put them.
+     - medium
+     - Leaves that hold only spare flops count as leaves, so a spare flop
+       moves only where another leaf's driver is nearer (12 moves, at most
+       25.5 um, on the trial database).
+     - ``make check-spares`` on every final database; the tree stage's slew
+       report
+   * - DR-36
+     - A patch between the frozen netlist and the resynthesized one, found by
+       random simulation of both with shared register values, reported no
+       changed register, because the new refusal needs ``CUTOFF`` at 0, a
+       write of bit 0 to ``CONTROL`` and the decode state at once, which
+       random values never produced. By the RTL change, five registers
+       (``step_start``, ``step_active``, ``done``, ``response_refused`` and
+       ``response_data[5]``) get a new next state and ``errors[5]`` is added.
+     - high
+     - Random simulation must not decide the patch. The ECO is to take the
+       changed registers and their next-state functions from the RTL change,
+       with sign-off's equivalence check against the resynthesized netlist
+       as the proof.
+     - not yet covered: the ECO of release 1.3.1 has not been built

@@ -504,6 +504,53 @@ A chain with an odd number of flops returns its pattern inverted, because every
 scan flop's output is inverted. Chains 0 to 6 return it upright and chains 7
 and 8 inverted. Hold ``scan_en`` at 0 in functional operation.
 
+Spare cells and late changes
+----------------------------
+
+From release 1.3 the block holds 49 groups of spare cells in its base layers,
+so that a late change to the logic can be made in metal alone, with the
+outline, the pins, the placement and the fill unchanged. The specification
+gives the contents of a group and how the groups are placed (see Spare cells).
+Every standard cell lies within 20 um of a group, and ``make check-spares``
+holds the final database to that.
+
+.. list-table:: Spare inventory of the release 1.3 build
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``SDFHx4``
+     - 49
+     - a register bit, on a free-running ``clk`` leaf and in a scan chain
+   * - ``AND4x1``
+     - 98
+     - decode, zero and one tests
+   * - ``INVx2``
+     - 98
+     - inversion
+   * - ``NAND2x1``, ``NOR2x1``, ``OR4x1``, ``AO21x1``, ``OA21x2``,
+       ``AO22x1``, ``XOR2x1``, ``BUFx2``
+     - 49 each
+     - decode, set and clear terms, multiplexer and compare bits, delay
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 49 each
+     - each group's own constants
+
+A change fits the spares when its new logic, mapped onto these cells, needs no
+more of a kind than the groups within reach of the logic it joins hold, and
+its new paths close on the wire that routing gives them. A change beyond that
+needs a new placement. On this machine the flow from placement to the final
+database takes about two and a half hours, the clock tree and the hold
+repair are rebuilt, and the clock latencies, the port slack and the timing
+views change, so the chip must take the new views and time the block again.
+
+Release 1.3.1 carries the first such change, the refusal of a start while
+``CUTOFF`` reads 0. Its patched sources, tests and synthesis are in place
+(``make eco-source``, ``eco-bench``, ``eco-synth``); the metal-only ECO onto
+the release 1.3 database has not been built yet, so no procedure is given
+here until one has run.
+
 Sending records
 ---------------
 

@@ -1299,6 +1299,74 @@ The measured losses belong to one build, and the RAM figures to its tree. The
 tree now clocks each RAM ahead of its launching registers (see Clock tree), so
 the RAM margin is conservative for it.
 
+Spare cells
+-----------
+
+From release 1.3 the base layers hold spare cells, so that a late change to
+the logic can be made in metal alone. They stand in 49 groups of 15 cells,
+each group in one row, fixed (``FIRM``) before the placer runs, so that
+placement, repair and legalization work around them. The gates are marked
+``dont_touch``. The flop is not, because the tree builder stops on a marked
+flop, and it is the largest scan flop for that reason, since repair may size a
+flop up and a fixed spare has no room to grow.
+
+.. list-table:: Contents of one spare group
+   :header-rows: 1
+
+   * - Cells
+     - Use
+   * - ``TIELOx1``, ``TIEHIx1``
+     - the group's own constants; every spare input is tied low
+   * - ``SDFHx4``
+     - a register bit, clocked and scanned
+   * - two ``INVx2``
+     - inversions
+   * - ``NAND2x1``, ``NOR2x1``, two ``AND4x1``, ``OR4x1``
+     - decode, and zero or one tests of a register (a 21-bit register needs
+       seven ``AND4x1`` cells, from four groups)
+   * - ``AO21x1``, ``OA21x2``
+     - the set and clear term of a sticky flag
+   * - ``AO22x1``, ``XOR2x1``
+     - a multiplexer bit (with an inverter) and a compare bit
+   * - ``BUFx2``
+     - delay for a hold repair, or a buffer on a long new net
+
+The groups are placed by ``flow/spares.tcl`` with the settings in
+``flow/plaice_ie/spares.tcl``. A square grid of 26 um is laid over the core,
+7 by 7 points, and each point takes the nearest free span of a row that holds
+the group with a site to spare at either end. A point on a RAM, in its halo or
+in the keep-out therefore moves to the row beside the macro's edge, so that
+the channels and the rows along the RAMs get groups of their own, and the
+keep-out, which has no rows, gets none. The rows are then sampled every micron,
+and a group is added wherever a point would lie more than 18 um from every
+group. On this floorplan the grid alone covers every row, so none is added. A
+point in the middle of a grid square lies 13 um from the nearest grid row and
+9.9 um from the end of a 6.3 um group, which is 16.3 um.
+
+Each spare flop takes the ``clk`` root before placement, with its data input
+tied low and its scan enable on ``scan_en``, so that the chains are stitched
+through it by location like any other flop, and the tree builder clusters it
+with its neighbours. The balance chains then leave some spare flops on a leaf
+whose driver is farther than another leaf's, so the tree stage moves each
+spare flop to the free-running leaf whose driver is nearest (Manhattan
+distance from the driver's output pin to the flop's clock pin), once before
+the clock pin slew repair and once after it, for the twins that the repair
+adds. Leaves that hold only spare flops count. Most registers of the block are
+gated, and the nearest leaf that clocks a working register lay up to 105 um
+from a spare flop in a trial, which left clock pins at 113 ps of slew (design
+review DR-35).
+
+``make check-spares`` (``scripts/check_spares.tcl``, one of the own scripts of
+``make signoff``) reads the final database and fails unless every group holds a
+``TIEHIx1``, a ``TIELOx1`` and a scan flop, each tie drives only its own group,
+the spare cells are at least 0.5% of the logic cells, every standard cell
+(taps and fill too) lies within 20 um of a group's box, and each spare flop is
+on the nearest free-running leaf of ``clk`` (within 1 um), in a scan chain from
+a ``scan_in`` port, and on the scan enable. It counts a gate as free while its
+inputs take its group's ties and its output drives nothing. On the placed
+database, which has no clock tree yet, it failed as it must, with 49 problems
+(no free-running leaf for any spare flop).
+
 Power grid
 ----------
 
