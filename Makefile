@@ -11,6 +11,7 @@ all: place
 include tb/bench.mk
 include flow/flow.mk
 include scripts/own.mk
+include eco/eco.mk
 
 # Reference model
 cases:

@@ -307,7 +307,8 @@ read-only register and a read of a write-only one are refused.
      - ``ERRORS``
      - R, write 1 to clear
      - 0: ``refused_write``; 1: ``cutoff_range``; 2: ``cell_overflow``;
-       3: ``illegal_cell``; 4: ``bad_address``
+       3: ``illegal_cell``; 4: ``bad_address``; 5: ``no_cutoff``, from
+       release 1.3.1 (reads 0 in release 1.3 and earlier)
    * - 0x003
      - ``CUTOFF``
      - R/W
@@ -345,7 +346,8 @@ two fields of lane 0's entry, so that both tables hold the same word. A
 
 After reset ``CUTOFF`` is 0, so no pair passes until you write it, and the
 kernel tables hold whatever the RAMs hold. Write every field of every entry
-that a step can read.
+that a step can read. From release 1.3.1 a ``start`` is refused while
+``CUTOFF`` reads 0 (see below).
 
 Refused accesses
 ~~~~~~~~~~~~~~~~
@@ -367,14 +369,23 @@ other than ``ERRORS``.
      - refused, ``refused_write``
    * - ``CUTOFF`` write above 2^20
      - refused, ``cutoff_range``; the coarse check is proved only up to 2^20
+   * - ``start`` while no step is active and ``CUTOFF`` reads 0, from
+       release 1.3.1
+     - refused, ``no_cutoff``. ``active`` stays 0, and ``done``, the fill
+       scoreboard, the atom counts and the swept cells keep their values.
+       Release 1.3 and earlier do not refuse this start, and the step returns
+       zero force for every atom
    * - unlisted address, write to a read-only or read of a write-only
        register
      - refused, ``bad_address``
 
 When several of these apply to one access, only one error bit is set:
 ``bad_address`` before ``refused_write``, and ``refused_write`` before
-``cutoff_range``. A ``KERNEL`` write ignores data bits above the field's
-width, and a ``CUTOFF`` write is checked on all 32 bits of its data.
+``cutoff_range``. From release 1.3.1 ``refused_write`` also comes before
+``no_cutoff``, so a ``start`` while a step is active sets ``refused_write``
+alone, whatever ``CUTOFF`` holds. A ``KERNEL`` write ignores data bits above
+the field's width, and a ``CUTOFF`` write is checked on all 32 bits of its
+data.
 
 Writing ``CONTROL`` with bit 0 clear does nothing and is not refused. Writing
 ``ERRORS`` clears the bits written as 1, and is never refused.
@@ -382,16 +393,18 @@ Writing ``CONTROL`` with bit 0 clear does nothing and is not refused. Writing
 Step start
 ~~~~~~~~~~
 
-A ``start`` write while no step is active clears the fill scoreboard, the
-atom counts and the swept cells, clears ``done``, and sets ``active``. The
-import ports then write records, and the sweep begins as home cells become
-eligible. ``active`` falls and ``done`` rises once all eight home cells are swept. A home
-cell with atoms is swept when its last force word is accepted, so ``done``
-usually rises in the cycle after the step's last force word. A home cell with no
-atoms yields no force words and is swept a few cycles after it becomes
-eligible, so when such a cell is the last to become eligible, ``done`` rises
-after it and not after a force word. Poll ``STATUS`` for ``done`` rather than
-counting cycles from the last force word.
+A ``start`` write while no step is active clears the fill scoreboard, the atom
+counts and the swept cells, clears ``done``, and sets ``active``. From release
+1.3.1 this needs a nonzero ``CUTOFF``, so write the cutoff after every
+``rst_n`` reset and before the first start. The import ports then write
+records, and the sweep begins as home cells become eligible. ``active`` falls
+and ``done`` rises once all eight home cells are swept. A home cell with atoms
+is swept when its last force word is accepted, so ``done`` usually rises in the
+cycle after the step's last force word. A home cell with no atoms yields no
+force words and is swept a few cycles after it becomes eligible, so when such a
+cell is the last to become eligible, ``done`` rises after it and not after a
+force word. Poll ``STATUS`` for ``done`` rather than counting cycles from the
+last force word.
 
 Resets
 ------

@@ -1110,6 +1110,58 @@ at 19,144. Synthesis now keeps 65,080 cells (14,042 um2) against 64,271
 differently was not traced. The floorplan sizes the core from this netlist
 to 165.35 x 166.32 um.
 
+Start without a cutoff (release 1.3.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``CUTOFF`` resets to 0, and no pair passes the exact test at a cutoff of 0, so
+a step started before you write the cutoff sweeps the whole region and returns
+zero force for every atom. From release 1.3.1 the block refuses such a start
+and sets the error bit ``no_cutoff`` (bit 5 of ``ERRORS``), as :doc:`interface`
+describes under Refused accesses.
+
+The change is made as a metal-only ECO. The patched RTL will be synthesized
+again and mapped by hand onto spare cells of the routed release 1.2 database,
+so the logic change is kept small. In ``config_registers`` a comparison
+of ``cutoff`` with zero gives one more refusal term, which is ORed into the
+refusal and sets the new bit, and ``errors`` grows from five bits to six. No
+register is renamed, and ``errors`` does not leave the module. A start needs no
+further gate, because a refused access already starts nothing.
+
+The frozen sources stay as they are, so that ``make`` still rebuilds the
+release 1.2 database. The change is carried as patches in ``eco/no_cutoff/``,
+and the ECO has a sign-off configuration of its own,
+``signoff/plaice_ie_eco.toml``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make eco-source``
+     - copies ``rtl/``, ``model/``, ``tb/``, ``tests/`` and ``design.json`` to
+       ``build/eco/src/`` afresh, applies every patch of ``eco/no_cutoff/``
+       in name order, and writes ``build/eco/design.json`` with every RTL,
+       bench and case path pointing into the copy. It fails if a hunk is
+       rejected, needs fuzz or is already applied
+   * - ``make eco-model``
+     - the coarse check proof, the wrong-check proof, the case check and the
+       model on every case file of the copy
+   * - ``make eco-bench``
+     - the copy's own ``tb/bench.mk`` run inside the copy, with the logs in
+       ``build/eco/bench/``
+   * - ``make eco-function``
+     - ``make eco-source``, then the sign-off groups lock, design, bench,
+       coverage and mutants of the ECO configuration
+
+The reference model treats a step whose cutoff is 0 as a refused start. It
+returns no force word and an ``ERRORS`` value of 0x20 for that step, and the
+step's transfers wait for the next step that starts, as records sent before
+any start do. The ``errors`` field of a case file therefore takes values up to
+0x3F. In the cutoff edge case file the fourth step is such a start with no
+transfers, and the fifth step, at a cutoff of 1, still shows two atoms at one
+place passing with r2 = 0. Release 1.2 ran the fourth step at a cutoff of 0,
+where every force was zero.
+
 Reproducible synthesis
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -1,0 +1,59 @@
+# Release 1.3.1 ECO sources
+
+ECO_BUILD      := build/eco
+ECO_SOURCE     := $(ECO_BUILD)/src
+ECO_PATCH_DIR  ?= eco/no_cutoff
+ECO_PATCHES     = $(abspath $(sort $(wildcard $(ECO_PATCH_DIR)/*.patch)))
+ECO_CONFIG     := signoff/plaice_ie_eco.toml
+
+.PHONY: eco-source eco-model eco-bench eco-function
+
+# Copy the frozen sources and apply every patch in name order
+# A hunk that needs fuzz, is already applied or is rejected fails the target,
+# so that a patch never lands on sources it was not written for.
+eco-source:
+	@echo "eco-source: copying rtl model tb tests design.json to $(ECO_SOURCE)"
+	@rm -rf $(ECO_SOURCE)
+	@mkdir -p $(ECO_SOURCE)
+	@cp -R rtl model tb tests design.json $(ECO_SOURCE)/
+	@test -n "$(ECO_PATCHES)" || { echo "eco-source: no patch in $(ECO_PATCH_DIR)"; exit 1; }
+	@for file in $(ECO_PATCHES); do \
+	  echo "eco-source: applying $$file"; \
+	  log=$$(patch -d $(ECO_SOURCE) -p1 --forward --no-backup-if-mismatch --fuzz=0 -r - \
+	    -i $$file < /dev/null 2>&1); code=$$?; \
+	  echo "$$log" | sed 's/^/    /'; \
+	  if [ $$code -ne 0 ] || echo "$$log" | grep -q -i -E 'fuzz|FAILED|reject|Skipping'; then \
+	    echo "eco-source: FAIL $$file does not apply cleanly"; exit 1; \
+	  fi; \
+	done
+	@sed -E 's#(["=])(rtl|tb|tests|model)/#\1$(ECO_SOURCE)/\2/#g' $(ECO_SOURCE)/design.json > $(ECO_BUILD)/design.json
+	@if grep -n -E '["= ](rtl|tb|tests|model)/' $(ECO_BUILD)/design.json; then \
+	  echo "eco-source: FAIL $(ECO_BUILD)/design.json still names the frozen sources"; exit 1; \
+	fi
+	@$(PYTHON) -c 'import json, sys; json.load(open(sys.argv[1]))' $(ECO_BUILD)/design.json \
+	  || { echo "eco-source: FAIL $(ECO_BUILD)/design.json is not valid JSON"; exit 1; }
+	@echo "eco-source: wrote $(ECO_BUILD)/design.json with $$(grep -c '$(ECO_SOURCE)/' $(ECO_BUILD)/design.json) lines into $(ECO_SOURCE)"
+
+# Prove the coarse check, see the proof fail on a wrong check, and recheck every case
+eco-model: eco-source
+	@echo "eco-model: coarse check proof"
+	@cd $(ECO_SOURCE) && $(PYTHON) model/coarse_proof.py
+	@if (cd $(ECO_SOURCE) && $(PYTHON) model/coarse_proof.py --wrong) > $(ECO_BUILD)/coarse_proof_wrong.log 2>&1; then \
+	  echo "eco-model: the proof passed a wrong coarse check"; exit 1; \
+	else \
+	  echo "eco-model: the proof rejects the wrong coarse check, as it must"; \
+	fi
+	@echo "eco-model: case files against the generator"
+	@cd $(ECO_SOURCE) && $(PYTHON) model/make_cases.py --check --out tests/cases
+	@echo "eco-model: model on every case file"
+	@cd $(ECO_SOURCE) && $(PYTHON) model/plaice_model.py tests/cases/*.txt
+
+# Run the copy's own bench makefile, so that a bench patch can add runs
+eco-bench: eco-source
+	@echo "eco-bench: bench of $(ECO_SOURCE) in $(ECO_BUILD)/bench"
+	@$(MAKE) --no-print-directory -C $(ECO_SOURCE) -f tb/bench.mk bench BENCH_DIR=$(CURDIR)/$(ECO_BUILD)/bench
+
+# Sign-off groups that need only the sources
+eco-function: eco-source
+	@echo "eco-function: sign-off of $(ECO_CONFIG) in build/signoff/eco_function"
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/eco_function
