@@ -1120,7 +1120,7 @@ and sets the error bit ``no_cutoff`` (bit 5 of ``ERRORS``), as :doc:`interface`
 describes under Refused accesses.
 
 The change is made as a metal-only ECO. The patched RTL will be synthesized
-again and mapped by hand onto spare cells of the routed release 1.2 database,
+again and mapped onto spare cells of the release 1.3 final database (see Spare cells),
 so the logic change is kept small. In ``config_registers`` a comparison
 of ``cutoff`` with zero gives one more refusal term, which is ORed into the
 refusal and sets the new bit, and ``errors`` grows from five bits to six. No
@@ -1128,7 +1128,7 @@ register is renamed, and ``errors`` does not leave the module. A start needs no
 further gate, because a refused access already starts nothing.
 
 The frozen sources stay as they are, so that ``make`` still rebuilds the
-release 1.2 database. The change is carried as patches in ``eco/no_cutoff/``,
+release 1.3 database. The change is carried as patches in ``eco/no_cutoff/``,
 and the ECO has a sign-off configuration of its own,
 ``signoff/plaice_ie_eco.toml``.
 
@@ -1152,6 +1152,11 @@ and the ECO has a sign-off configuration of its own,
    * - ``make eco-function``
      - ``make eco-source``, then the sign-off groups lock, design, bench,
        coverage and mutants of the ECO configuration
+   * - ``make eco-synth``
+     - synthesizes the copy's RTL with the frozen design's synthesis script
+       into ``build/eco/plaice_ie/synth.v``, the ``files.synth`` of the ECO
+       configuration, and skips the run while the patched sources and the
+       script hash as before
 
 The reference model treats a step whose cutoff is 0 as a refused start. It
 returns no force word and an ``ERRORS`` value of 0x20 for that step, and the

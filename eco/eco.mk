@@ -57,3 +57,23 @@ eco-bench: eco-source
 eco-function: eco-source
 	@echo "eco-function: sign-off of $(ECO_CONFIG) in build/signoff/eco_function"
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/eco_function
+
+# Synthesize the patched RTL with the frozen design's synthesis script
+# The run is skipped when the patched sources and the script hash as the last run did.
+ECO_FLOW_BUILD := $(ECO_BUILD)/$(FLOW_DESIGN)
+ECO_RTL = $(addprefix $(ECO_SOURCE)/,$(FLOW_RTL))
+
+.PHONY: eco-synth
+eco-synth: eco-source
+	@mkdir -p $(ECO_FLOW_BUILD)/stamps $(ECO_FLOW_BUILD)/logs
+	@sha256sum $(ECO_RTL) flow/synth.tcl $(FLOW_SETTINGS) | sed 's#$(ECO_SOURCE)/##' > $(ECO_FLOW_BUILD)/stamps/synth.sha.new
+	@if [ -f $(ECO_FLOW_BUILD)/synth.v ] && cmp -s $(ECO_FLOW_BUILD)/stamps/synth.sha $(ECO_FLOW_BUILD)/stamps/synth.sha.new; then \
+	  rm $(ECO_FLOW_BUILD)/stamps/synth.sha.new; echo "eco-synth: $(ECO_FLOW_BUILD)/synth.v is up to date"; \
+	else \
+	  echo "eco-synth: synthesizing $(ECO_SOURCE), log in $(ECO_FLOW_BUILD)/logs/1_synth.log"; \
+	  set -o pipefail; FLOW_HOME=$(FLOW_HOME) FLOW_DESIGN=$(FLOW_DESIGN) FLOW_BUILD=$(ECO_FLOW_BUILD) \
+	    RTL_FILES="$(ECO_RTL)" SYNTH_NETLIST=$(ECO_FLOW_BUILD)/synth.v.partial TMPDIR=/tmp yosys -c flow/synth.tcl 2>&1 \
+	    | tee $(ECO_FLOW_BUILD)/logs/1_synth.log | $(FLOW_PROGRESS) || { echo "eco-synth: FAIL"; exit 1; }; \
+	  mv $(ECO_FLOW_BUILD)/synth.v.partial $(ECO_FLOW_BUILD)/synth.v; \
+	  mv $(ECO_FLOW_BUILD)/stamps/synth.sha.new $(ECO_FLOW_BUILD)/stamps/synth.sha; \
+	fi
