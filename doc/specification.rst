@@ -1167,6 +1167,42 @@ transfers, and the fifth step, at a cutoff of 1, still shows two atoms at one
 place passing with r2 = 0. Release 1.2 ran the fourth step at a cutoff of 0,
 where every force was zero.
 
+The metal-only patch follows from the RTL change. Five registers get a new
+next state and one is added, and every new term can be written over nets that
+the release 1.3 netlist already has: the old data inputs of the five registers,
+the register outputs named below and the ``clk`` domain's synchronized reset.
+``z`` is 1 while every ``cutoff`` bit is 0 (21 flop outputs, all inverted, so
+an AND of their ``QN`` pins), and ``n`` marks a refused start.
+
+.. list-table:: Patch of release 1.3.1, by register
+   :header-rows: 1
+
+   * - Register
+     - Next state, with the old data input written as the register's name
+   * - ``step_start``
+     - ``step_start & !z``
+   * - ``step_active``
+     - ``step_active & !n``, with ``n = step_start & z``
+   * - ``done``
+     - ``done_d | (n & (sweep_complete | done))``, where ``done_d`` is the old
+       data input and ``done`` the register
+   * - ``response_refused``
+     - ``response_refused | n``; the response clock gate is open in the
+       decode state, where ``n`` can be 1
+   * - ``response_data[5]``
+     - ``response_data[5] | (reset & !kernel_data & !command_write &
+       is_errors & errors[5])``
+   * - ``errors[5]`` (a spare flop)
+     - ``n | (reset & errors[5] & !(decoding & command_write & is_errors &
+       command_data[5]))``
+
+``reset`` is the synchronized reset, high when released, ``is_errors`` the
+decode of address 2 from the 12 ``command_address`` flops, and ``decoding``
+and ``kernel_data`` two of the access state flops. Mapped onto the spare
+cells, this takes about 30 gates and the spare flop, from the groups around
+the configuration registers. The patch has not been built, and it stands to
+be proved by sign-off's equivalence check against the resynthesized netlist.
+
 Reproducible synthesis
 ~~~~~~~~~~~~~~~~~~~~~~
 
