@@ -365,8 +365,10 @@ bench run in which they fire.
        (``step_start``, ``step_active``, ``done``, ``response_refused`` and
        ``response_data[5]``) get a new next state and ``errors[5]`` is added.
      - high
-     - Random simulation must not decide the patch. The ECO is to take the
-       changed registers and their next-state functions from the RTL change,
-       with sign-off's equivalence check against the resynthesized netlist
-       as the proof.
-     - not yet covered: the ECO of release 1.3.1 has not been built
+     - Random simulation does not decide the patch. The changed registers
+       and their next-state functions are taken from the RTL change
+       (``eco/no_cutoff/eco.tcl``), and sign-off's equivalence check against
+       the resynthesized netlist is the proof.
+     - sign-off's ``equiv`` on the patch written onto the release 1.3 build's
+       global-route database (run record "Start without a cutoff:
+       function"); the routed ECO has not been built

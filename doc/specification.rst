@@ -1187,8 +1187,7 @@ an AND of their ``QN`` pins), and ``n`` marks a refused start.
      - ``done_d | (n & (sweep_complete | done))``, where ``done_d`` is the old
        data input and ``done`` the register
    * - ``response_refused``
-     - ``response_refused | n``; the response clock gate is open in the
-       decode state, where ``n`` can be 1
+     - ``response_refused | (n & !kernel_data)``
    * - ``response_data[5]``
      - ``response_data[5] | (reset & !kernel_data & !command_write &
        is_errors & errors[5])``
