@@ -77,3 +77,24 @@ eco-synth: eco-source
 	  mv $(ECO_FLOW_BUILD)/synth.v.partial $(ECO_FLOW_BUILD)/synth.v; \
 	  mv $(ECO_FLOW_BUILD)/stamps/synth.sha.new $(ECO_FLOW_BUILD)/stamps/synth.sha; \
 	fi
+
+# Write the patch onto the spare cells of the frozen final database and route it
+# The base is built first if it is missing. The layout, its GDS and its views land in
+# build/eco, and the frozen database is only read.
+ECO_OPENROAD := FLOW_HOME=$(FLOW_HOME) FLOW_DESIGN=$(FLOW_DESIGN) FLOW_BUILD=$(ECO_FLOW_BUILD) \
+  openroad -exit -no_splash -no_init -threads $(FLOW_THREADS)
+
+.PHONY: eco-layout eco-gds
+eco-layout: eco-synth $(FLOW_BUILD)/6_final.odb
+	@mkdir -p $(ECO_FLOW_BUILD)/logs
+	@echo "eco-layout: patch and routing on $(FLOW_BUILD)/6_final.odb, log in $(ECO_FLOW_BUILD)/logs/5_eco.log"
+	@set -o pipefail; ECO_DATABASE=$(FLOW_BUILD)/6_final.odb $(ECO_OPENROAD) eco/no_cutoff/route.tcl 2>&1 \
+	  | tee $(ECO_FLOW_BUILD)/logs/5_eco.log | $(FLOW_PROGRESS) || { echo "eco-layout: FAIL in routing"; exit 1; }
+	@echo "eco-layout: final stage, log in $(ECO_FLOW_BUILD)/logs/6_final.log"
+	@set -o pipefail; $(ECO_OPENROAD) flow/finish.tcl 2>&1 | tee $(ECO_FLOW_BUILD)/logs/6_final.log | $(FLOW_PROGRESS) \
+	  || { echo "eco-layout: FAIL in the final stage"; exit 1; }
+	@$(MAKE) --no-print-directory eco-gds FLOW_BUILD=$(ECO_FLOW_BUILD)
+	@$(MAKE) --no-print-directory views FLOW_BUILD=$(ECO_BUILD)/views VIEW_FINAL=$(ECO_FLOW_BUILD)
+
+eco-gds:
+	$(call flow_gds,$(FLOW_BUILD))

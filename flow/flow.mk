@@ -121,13 +121,18 @@ $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.spef: $(
 $(FLOW_BUILD)/stamps/gds.sha: $(FLOW_BUILD)/6_final.def flow-force
 	$(flow_stamp)
 
-$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/stamps/gds.sha
+# $(1) is the folder that holds 6_final.def and the final stage's objects.
+define flow_gds
 	$(call flow_run,6_gds,GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(FLOW_DESIGN) \
-	  -rd in_def=$(FLOW_BUILD)/6_final.def -rd in_files="$$(cat $(FLOW_BUILD)/objects/gds_files)" -rd seal_file= \
-	  -rd out_file=$(FLOW_BUILD)/6_final.partial.gds -rd tech_file=$(FLOW_BUILD)/objects/klayout.lyt -rd layer_map= \
+	  -rd in_def=$(1)/6_final.def -rd in_files="$$(cat $(1)/objects/gds_files)" -rd seal_file= \
+	  -rd out_file=$(1)/6_final.partial.gds -rd tech_file=$(1)/objects/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py)
-	@mv $(FLOW_BUILD)/6_final.partial.gds $@
-	@echo "flow: wrote $@"
+	@mv $(1)/6_final.partial.gds $(1)/6_final.gds
+	@echo "flow: wrote $(1)/6_final.gds"
+endef
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/stamps/gds.sha
+	$(call flow_gds,$(FLOW_BUILD))
 
 # Picture the final layout with the placement picture's scripts, on the copy that the final stage writes
 $(FLOW_BUILD)/stamps/final_image.sha: $(FLOW_BUILD)/6_final.odb flow/image.tcl flow/image.py flow-force

@@ -10,6 +10,11 @@ synth = "build/eco/plaice_ie/synth.v"
 odb = "build/eco/plaice_ie/6_final.odb"
 gds = "build/eco/plaice_ie/6_final.gds"
 
+# Metal-only change on the release 1.3 final database, as make builds it
+[frozen]
+start = "build/plaice_ie/6_final.odb"
+keep = ["base_layers", "pins", "outline"]
+
 # Modes
 [[mode]]
 name = "func"
@@ -69,13 +74,13 @@ reason = "held stable while the acknowledge is high; captured by a clock gate th
 
 # Committed hand-off views
 [[rebuilt]]
-committed = "views/plaice_ie.lef"
-built = "build/eco/plaice_ie/views/plaice_ie.lef"
+committed = "eco/no_cutoff/views/plaice_ie.lef"
+built = "build/eco/views/views/plaice_ie.lef"
 
 [[rebuilt]]
-committed = "views/plaice_ie_ss.lib"
-built = "build/eco/plaice_ie/views/plaice_ie_ss.lib"
+committed = "eco/no_cutoff/views/plaice_ie_ss.lib"
+built = "build/eco/views/views/plaice_ie_ss.lib"
 
 [[rebuilt]]
-committed = "views/plaice_ie_ff.lib"
-built = "build/eco/plaice_ie/views/plaice_ie_ff.lib"
+committed = "eco/no_cutoff/views/plaice_ie_ff.lib"
+built = "build/eco/views/views/plaice_ie_ff.lib"

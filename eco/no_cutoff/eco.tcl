@@ -1,6 +1,9 @@
 # Refused start without a cutoff, on spare cells
 
-read_db $::env(ECO_BASE)
+# Read the base here when the patch runs on its own, as for an equivalence trial
+if {[info exists ::env(ECO_BASE)]} {
+  read_db $::env(ECO_BASE)
+}
 set block [ord::get_db_block]
 set registers u_config_registers
 
@@ -211,4 +214,6 @@ foreach entry $used {
     [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
 }
 puts "eco: [llength $used] spare cells taken"
-write_db $::env(ECO_OUT)
+if {[info exists ::env(ECO_OUT)]} {
+  write_db $::env(ECO_OUT)
+}
