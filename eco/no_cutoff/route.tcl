@@ -15,7 +15,7 @@ set command ""
 foreach line [split [read $handle] \n] {
   append command $line \n
   if {[info complete $command]} {
-    if {[lindex $command 0] eq "proc"} {
+    if {[regexp {^proc\s} $command]} {
       eval $command
     }
     set command ""
