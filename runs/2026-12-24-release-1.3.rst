@@ -52,8 +52,20 @@ database.
      - ``ac63ab14f61b``
      - ``d40a0e5b2541`` both
 
-The release build's placement (commit e216c2f, whose placement inputs equal
-818a88e's) had the same sha256 as the earlier build's, ``ac63ab14f61b``.
+Whole builds repeat the same way. The discarded build of e216c2f (see Builds
+below) and the release build wrote equal databases up to global routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Builds of 818a88e, e216c2f and c026bc3
+   * - placement, ``3_place.odb``
+     - ``ac63ab14f61b`` in all three
+   * - tree, ``4_cts.odb``
+     - ``d40a0e5b2541`` in the builds of e216c2f and c026bc3
+   * - global routing, ``5_1_grt.odb``
+     - ``d11931ba8098`` in the builds of e216c2f and c026bc3
 
 Spare cells
 -----------
@@ -91,8 +103,19 @@ too, 12 of 49 moved, at most 25.5 um.
      - 446.6
      - 16, worst 112.7 ps
 
+Builds
+------
+
+A first clean build of 818a88e was stopped in its tree stage, once DR-35
+showed in the trial. The stop ended the stage's session but missed its
+``make``, which went on in the same build folder beside the clean build of
+e216c2f that followed, until both were found at detailed routing,
+each with its own router session. Both were discarded. The release build is a
+third ``make signoff`` from an empty folder, at c026bc3, whose stage inputs
+equal e216c2f's.
+
 Not run or not checked
 ----------------------
 
-The routing, ECO and finishing stages were not run twice, so the final
-database's repeatability is not yet shown beyond the tree stage.
+Detailed routing, the routed ECO and the final stage were not run twice, so
+the final database's repeatability is not shown beyond global routing.
