@@ -340,10 +340,11 @@ bench run in which they fire.
      - The specification's clock and hold-buffer breakdowns came from the
        release 1.1 build while the README reported release 1.2.
      - low
-     - The specification now gives one breakdown, from the build that the
-       README's figures come from, and the earlier ones stay in their run
-       records.
-     - ``make clock-breakdown`` in the release 1.3 ``make signoff``
+     - The specification carries no breakdown figures. Each release build's
+       breakdown stands in its run record, which the README's figures name,
+       and ``make clock-breakdown`` writes it in every ``make signoff``.
+     - the run records of releases 1.0 to 1.2; the release 1.3 build's
+       breakdown is not recorded yet
    * - DR-35
      - Most registers are gated, so a spare flop's nearest leaf that clocks a
        working register lay up to 105 um away. Moving the spare flops there

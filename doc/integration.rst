@@ -514,7 +514,7 @@ gives the contents of a group and how the groups are placed (see Spare cells).
 Every standard cell lies within 20 um of a group, and ``make check-spares``
 holds the final database to that.
 
-.. list-table:: Spare inventory of the release 1.3 build
+.. list-table:: Spare inventory as the flow places it (``make check-spares`` on a tree-stage trial database)
    :header-rows: 1
 
    * - Cell

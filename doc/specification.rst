@@ -453,183 +453,26 @@ Clock wires are estimated on M5, the layer the tree uses. The constraints are
 read again after the tree, so that the port budgets count from its mean
 arrival.
 
-Breakdown of the release 1.0 tree
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+Breakdown of the tree
+^^^^^^^^^^^^^^^^^^^^^
 
 ``make clock-breakdown`` (``scripts/clock_breakdown.tcl``) splits the clock
-network, the register clock arrivals and the hold buffers of a database into
-their parts, one corner a session, and adds the power of each part from the
-sign-off run's power table. The figures below were taken on the final database
-of the release 1.0 build (``make signoff`` from an empty build folder at commit
-f0d3a73), with its extracted parasitics. Arrivals are taken midway between the
-early and the late arrival at the slow corner.
+network, the register clock arrivals and the hold buffers of a final database
+into their parts, one corner a session, and adds the power of each part from
+the sign-off run's power table. Arrivals are taken midway between the early
+and the late arrival at the slow corner. Hold buffers are counted by the
+endpoint with the least hold slack below each chain of them, at the fast
+corner, and by the clock groups of that endpoint's worst path, where a clock
+group is the gate nearest above a register, or the tree net above its balance
+chain for a free-running one. Every ``make signoff`` writes the breakdown at
+SS and FF into ``build/own/``.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Part
-     - Cells
-     - Power (mW)
-   * - tree buffers (1,184 BUFx12f, 57 BUFx8)
-     - 1,241
-     - 4.47
-   * - clock gates (ICGx1)
-     - 105
-     - 0.11
-   * - balance chains before the free-running registers (BUFx4)
-     - 227
-     - 0.95
-   * - RAM drivers and their delay buffers
-     - 16
-     - 0.19
-   * - dummy loads of the tree builder
-     - 784
-     - 0.49
-   * - hold buffers
-     - 7,751
-     - 0.49
-   * - registers
-     - 10,152
-     - 6.87
-   * - other logic
-     -
-     - 9.71
-
-The standard cells drew 23.29 mW in all, as in the sign-off report, and the
-clock network 6.21 mW of it.
-
-Of the 10,063 ``clk`` registers, 9,144 sit behind one of 105 clock gates and
-919 run free. The gated registers' clock passes four tree buffers, the gate
-and two or three buffers of the gate's own tree. The free-running ones pass
-the four tree buffers and a chain of three to five balance buffers. The skew of
-86.0 ps (213.1 to 299.0 ps) splits as follows.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Part
-     - Spread (ps)
-     - Cause
-   * - arrival at the gates' clock pins
-     - 146.7 to 191.9
-     - the tree builder balances the gates as sinks and not the registers
-       behind them
-   * - gate to its registers
-     - 43.8 to 85.2
-     - 2,004 registers sit behind three levels of buffers, the rest behind two
-   * - gated group means
-     - 214.5 to 291.5
-     - both of the above; within a group at most 18.0 ps
-   * - free-running registers
-     - 255.8 to 299.0
-     - 3, 4 and 5 balance buffers (means 265.5, 277.4 and 287.7 ps), each
-       about 25 ps, against a step of 12 ps
-   * - leaves
-     - within a leaf at most 7.4
-     - 1,012 leaves of 1 to 22 registers, median 9
-   * - registers below a tree net that drives a RAM
-     - mean 281.0 against 265.3
-     - each RAM driver loads a tree leaf shared by 4,274 registers
-   * - RAMs against their launching registers
-     - 3.1 ps late to 20.1 ps early
-     - the intended lead is 15 ps
-
-The earliest register (``u_config_registers.response_data[3]``, 213.1 ps) sits
-behind the response gate, whose tree has two levels. The latest
-(``u_sequencer.neighbor_select[188]``, 299.0 ps) runs free behind five balance
-buffers. Insertion delay is the mean, 272.0 ps.
-
-The hold buffers were counted by the endpoint with the least hold slack below
-each chain of them, at the fast corner, and by the clock groups of that
-endpoint's worst path. A clock group is the gate nearest above a register, or
-the tree net above its balance chain for a free-running one.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Endpoint class
-     - Hold buffers
-     - Launch and capture groups
-   * - scan inputs
-     - 5,844
-     - 5,052 between two gates, 487 gated to free, 291 between free leaves or
-       free to gated, 10 within one gate, 4 from a RAM
-   * - register data inputs
-     - 1,308
-     - 713 from input ports, 532 between two gates, 63 others
-   * - RAM inputs
-     - 599
-     - all from the registers that launch into the RAMs
-
-Most hold buffers therefore sat on scan hops between clock groups, which the
-placement-band stitching made common. On those hops the capture clock arrived
-only 1.8 ps (median) after the launch clock at the fast corner. The hold miss
-came from the derates, which act on the whole of both clock paths once they
-part near the root, and from the 8 ps hold uncertainty, against a hop of a few
-microns. A hop within one leaf shares all but the last wire of its clock path.
-
-Breakdown of the release 1.1 tree
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
-
-The same breakdown of the release 1.1 build's final database (``make signoff``
-from an empty build folder at commit bafb88b, with its extracted parasitics)
-gives the figures below. The own script ``make clock-breakdown`` writes them
-in every ``make signoff``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Part
-     - Release 1.0
-     - Release 1.1
-   * - tree buffers (cells, mW)
-     - 1,241, 4.47
-     - 867, 3.13
-   * - clock gates (cells, mW)
-     - 105 ICGx1, 0.11
-     - 81 ICGx2, 6 ICGx3, 18 ICGx8DC, 0.23
-   * - balance chains and gate delay buffers (cells, mW)
-     - 227, 0.95
-     - 311 and 48, 0.90 and 0.17
-   * - dummy loads (cells, mW)
-     - 784, 0.49
-     - 0
-   * - hold buffers (cells, mW)
-     - 7,751, 0.49
-     - 1,587, 0.10
-   * - registers, other logic (mW)
-     - 6.87, 9.71
-     - 6.96, 9.71
-   * - gates' clock pins, SS (ps)
-     - 146.7 to 191.9
-     - 159.7 to 214.1
-   * - gate to its registers, SS (ps)
-     - 43.8 to 85.2
-     - 40.6 to 65.6
-   * - gated group means, SS (ps)
-     - 214.5 to 291.5
-     - 242.0 to 288.5
-   * - free-running registers, SS (ps)
-     - 255.8 to 299.0
-     - 262.5 to 295.1
-   * - register skew, SS (ps)
-     - 86.0
-     - 57.9
-   * - hold buffers on scan inputs, FF
-     - 5,844
-     - 118
-   * - hold buffers on register data inputs, FF
-     - 1,308
-     - 850 (464 from input ports, 358 between gates)
-   * - hold buffers on RAM inputs, FF
-     - 599
-     - 619
-
-The trees below the gates now agree within 25 ps, but after routing the
-gates' own clock pins spread further than the tree stage's estimate showed,
-and lane 0's pipeline gate 3 (group mean 242.0 ps) and lane 1's queue gates
-(up to 288.5 ps) set the ends. The tree stage balances the groups on
-placement estimates only, so the skew stays above its 50 ps target.
+This document carries no breakdown figures of its own, so that none of them
+is older than the release the README reports. Each release build's figures
+stand in its run record: those of release 1.0 and 1.1, which led to the leaf
+merging, the gate and leaf sizing, the restitched scan chains and the routed
+balance, in "Clock tree and hold recovery" and "Release 1.1", and those of
+release 1.2 in "Clock balance rounds and port hold".
 
 RAM clocks
 ^^^^^^^^^^

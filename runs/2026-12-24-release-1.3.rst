@@ -112,7 +112,10 @@ showed in the trial. The stop ended the stage's session but missed its
 e216c2f that followed, until both were found at detailed routing,
 each with its own router session. Both were discarded. The release build is a
 third ``make signoff`` from an empty folder, at c026bc3, whose stage inputs
-equal e216c2f's.
+equal e216c2f's. Its detailed routing took 41 minutes for the first pass alone
+(17,796 violations after it), and the build was still in detailed routing
+when this record was written, so release 1.3 has no sign-off run, no
+recorded figures and no refreshed views yet.
 
 Not run or not checked
 ----------------------

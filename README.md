@@ -21,6 +21,17 @@ every own script passed, and `signoff run signoff/plaice_ie.toml --release` on
 the same database passed the release bars. Release 1.1 (commit 6b1463d) and
 release 1.0 (commit f0d3a73) stay buildable at their commits.
 
+The flow on `main` after release 1.2 is **not signed off**. It builds toward
+release 1.3: the base layers hold 49 groups of spare cells (specification,
+Spare cells), and placement and the tree stage repeat exactly from run to run
+(design review DR-33). The release 1.3.1 change, a start refused while
+`CUTOFF` reads 0, stands as patches in `eco/no_cutoff/`; its patch onto spare
+cells passes sign-off's `equiv` and `rtl` checks on a global-route database,
+and its routing has not run. No `make signoff` of this flow has finished yet.
+The run records [Spare cells and a repeatable
+base](runs/2026-12-24-release-1.3.rst) and [Start without a cutoff:
+function](runs/2026-12-24-no-cutoff-function.rst) say how far each got.
+
 Release 1.2 keeps the function, the constraints and the outline of releases
 1.0 and 1.1, and meets every release 1.1 target that release 1.1 missed:
 register skew and standard-cell power. It sizes the tree buffers below the
@@ -114,6 +125,10 @@ routing) and the design review (DR-27 to DR-32):
   stage; before, it went on with exit status 0.
 
 Open: nothing of the release 1.1 targets. `signoff/pending` lists no row.
+Release 1.3 (a clean `make signoff` of the spare-cell flow, its views and its
+figures, including standard-cell power with the spares' own draw) and release
+1.3.1 (routing of the patch, the `[frozen]` check, timing of the new paths and
+its own clean build) are open.
 
 Thin margins that a change can use up:
 
@@ -153,6 +168,9 @@ repository.
 | `make own-scripts` | scan shift through every chain, the four-state reset check, the stall report, the target checks and the clock breakdown |
 | `make clock-breakdown` | the clock network, register clock arrivals, hold buffers by class and power by role, at SS and FF; the power comes from the table that the whole sign-off run writes, so run that first |
 | `make signoff` | everything from a clean checkout to GDS, the whole sign-off run and the own scripts (2 hours 50 minutes at 8 threads in the release 1.2 build, 2 hours 2 minutes in the release 1.1 build) |
+| `make check-spares` | the spare groups, their share of the logic cells, their reach, and each spare flop's clock leaf and scan chain, on the final database |
+| `make eco-source`, `eco-model`, `eco-bench`, `eco-function`, `eco-synth` | the release 1.3.1 sources patched in `build/eco/src`, and their model, bench, function sign-off groups and synthesis |
+| `make eco-layout` | the release 1.3.1 patch on the spare cells of the final database, routed, with its final stage, GDS and views in `build/eco` (written, not yet run to the end) |
 | `make port-slack` | the worst setup and hold slack of each port group at SS, TT and FF, one session a corner, for the integration notes |
 
 `build/` is a work folder and is never committed. A stage reruns only when
