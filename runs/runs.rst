@@ -358,3 +358,23 @@ the standard-cell area without taps, fill and macros.
      - 0
      - 0
      - 9,473
+   * - :doc:`2026-12-24-release-1.3` (spare cells, release 1.3 build, unfinished)
+     - c026bc3
+     - global routing (detailed routing unfinished)
+     - 67,697
+     - +2.5
+     - 0
+     - +6.0
+     - 0
+     - 
+     - 9,534
+   * - :doc:`2026-12-24-no-cutoff-function` (release 1.3.1 function and patch)
+     - 8a21686
+     - patch on the global-route database, equiv and rtl
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
