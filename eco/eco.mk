@@ -98,3 +98,24 @@ eco-layout: eco-synth $(FLOW_BUILD)/6_final.odb
 
 eco-gds:
 	$(call flow_gds,$(FLOW_BUILD))
+
+# Spares used, metal changed by layer, the patch's paths at each corner, and the picture
+# The tables and the picture land in build/eco/report. The base's DEF and the patched one
+# are the final stage's; the paths are timed on the patched layout's SPEF, one corner in
+# each session.
+ECO_REPORT := $(ECO_BUILD)/report
+ECO_IMAGE_COLORS := logic=404850 free_spares=2f8f4f patch_wires=ffd000 patch_cells=ff3030
+
+.PHONY: eco-report
+eco-report: $(ECO_FLOW_BUILD)/6_final.odb $(ECO_FLOW_BUILD)/6_final.def $(ECO_FLOW_BUILD)/6_final.spef $(FLOW_BUILD)/6_final.def
+	@rm -rf $(ECO_REPORT) && mkdir -p $(ECO_REPORT)
+	IMAGE_DATABASE=$(ECO_FLOW_BUILD)/objects/final_image/3_place.odb IMAGE_BOXES=$(ECO_REPORT)/eco.boxes \
+	  $(ECO_OPENROAD) eco/no_cutoff/image.tcl
+	$(PYTHON) eco/no_cutoff/report.py --base $(FLOW_BUILD)/6_final.def --eco $(ECO_FLOW_BUILD)/6_final.def \
+	  --out $(ECO_REPORT) --boxes $(ECO_REPORT)/eco.boxes
+	BOXES=$(ECO_REPORT)/eco.boxes IMAGE=$(ECO_REPORT)/plaice_ie_eco.png IMAGE_COLORS="$(ECO_IMAGE_COLORS)" \
+	  klayout -zz -r flow/image.py
+	@for corner in SS TT FF; do \
+	  PATHS_DATABASE=$(ECO_FLOW_BUILD)/6_final.odb PATHS_SPEF=$(ECO_FLOW_BUILD)/6_final.spef PATHS_OUT=$(ECO_REPORT) \
+	    PATHS_CORNER=$$corner $(ECO_OPENROAD) eco/no_cutoff/paths.tcl | grep '^eco-paths:' || exit 1; \
+	done

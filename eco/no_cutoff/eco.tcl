@@ -97,8 +97,15 @@ proc gate {kind name args} {
       lappend nets $net
     }
   }
-  lassign [centre $nets] x y
-  lassign [take_spare $kind $x $y] inst group
+  if {[dict exists $::reserved $name]} {
+    lassign [dict get $::reserved $name] inst group
+    if {![string match $kind* [[$inst getMaster] getName]]} {
+      error "eco: $name reserved a [[$inst getMaster] getName], not a $kind"
+    }
+  } else {
+    lassign [centre $nets] x y
+    lassign [take_spare $kind $x $y] inst group
+  }
   set block [ord::get_db_block]
   set inputs {}
   foreach iterm [$inst getITerms] {
@@ -160,6 +167,24 @@ if {$sweep_complete eq "NULL"} {
   error "eco: no net sweep_complete"
 }
 set reset [pin_net [cell u_reset_sync._3_] Y]
+
+# Reserve the spares of the gates that go into an existing register path
+# These gates add their delay to paths that the base already times: the data of
+# step_active and done comes from force_ready. Each takes the free spare nearest the
+# midpoint of its register and the register's old data driver, before the rest of the
+# patch takes any.
+set reserved {}
+proc reserve {name kind register} {
+  lassign [[cell "$::registers.$register\$_*"] getLocation] rx ry
+  lassign [centre [list [register_input $register]]] dx dy
+  dict set ::reserved $name [take_spare $kind [expr {($rx + $dx) / 2}] [expr {($ry + $dy) / 2}]]
+}
+reserve step_active AND4x1 step_active
+reserve done AO21x1 done
+reserve done_next OR4x1 done
+reserve step_start AND4x1 step_start
+reserve response_refused AO21x1 response_refused
+reserve response_data_5 AO21x1 {response_data[5]}
 
 # Test CUTOFF for 0
 set parts {}

@@ -1,0 +1,136 @@
+# Slack of the patch's paths at one corner
+# The patch's cells are the spare cells with a pin on a net that the patch made (eco_*).
+# For each, the worst setup and hold path through its output, or for the spare flop the
+# worst path into its data pin and out of it, on the routed parasitics, func mode.
+
+foreach {name value} {FLOW_HOME /opt/orfs/flow FLOW_DESIGN plaice_ie FLOW_BUILD build/eco/plaice_ie} {
+  if {![info exists ::env($name)]} {
+    set ::env($name) $value
+  }
+}
+source flow/lib.tcl
+
+set database $::env(PATHS_DATABASE)
+set spef [expr {[info exists ::env(PATHS_SPEF)] ? $::env(PATHS_SPEF) : ""}]
+set out_dir $::env(PATHS_OUT)
+set corner $::env(PATHS_CORNER)
+
+proc say {message} {
+  puts "eco-paths: $message"
+  flush stdout
+}
+
+# Worst path of one side through or into a pin, as slack, start and end
+proc worst {option pin side} {
+  set worst ""
+  foreach path [find_timing_paths $option $pin -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {![string is double -strict $slack] || abs($slack) > 1e6} {
+      continue
+    }
+    if {$worst eq "" || $slack < [lindex $worst 0]} {
+      set worst [list $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  if {$worst eq ""} {
+    error "no timed [expr {$side eq "max" ? "setup" : "hold"}] path $option [get_full_name $pin]"
+  }
+  return $worst
+}
+
+proc measure {} {
+  global database spef out_dir corner
+
+  if {$corner ni {SS TT FF}} {
+    error "set PATHS_CORNER to SS, TT or FF, not '$corner'"
+  }
+  foreach file [concat $database $spef] {
+    if {![file readable $file]} {
+      error "cannot read $file"
+    }
+  }
+
+  # Load this corner alone
+  foreach file [concat [liberty_files $corner] [macro_liberty_files]] {
+    read_liberty $file
+  }
+  read_db $database
+  set ::clock_tree_built 1
+  read_sdc constraints/func.sdc
+  set_propagated_clock [all_clocks]
+
+  # Read the routed parasitics where given, else estimate them from the placement
+  if {$spef ne ""} {
+    read_spef $spef
+    set parasitics "SPEF $spef"
+  } else {
+    set_wire_estimates
+    estimate_parasitics -placement
+    set parasitics "placement estimate"
+  }
+  say "$corner: read $database, parasitics from the $parasitics, func mode, clocks propagated"
+
+  # The patch's cells
+  set block [ord::get_db_block]
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {![string match spare_g* [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [string match eco_* [$net getName]]} {
+        lappend cells $inst
+        break
+      }
+    }
+  }
+  if {![llength $cells]} {
+    error "no spare cell on a net of the patch"
+  }
+
+  set rows {}
+  foreach inst $cells {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      set probes [list "into D" -to [get_pins $name/D] "from CLK" -from [get_pins $name/CLK]]
+    } else {
+      set output ""
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set output [get_pins $name/[[$iterm getMTerm] getName]]
+        }
+      }
+      set probes [list "through output" -through $output]
+    }
+    foreach {label option pin} $probes {
+      set setup [worst $option $pin max]
+      set hold [worst $option $pin min]
+      lappend rows [list $name [regsub {_ASAP7_75t_.*$} $master ""] $label \
+        [format %.1f [lindex $setup 0]] {*}[lrange $setup 1 2] [format %.1f [lindex $hold 0]] {*}[lrange $hold 1 2]]
+    }
+  }
+
+  # Write the table under a temporary name, then move it into place
+  file mkdir $out_dir
+  set file $out_dir/paths_$corner.tsv
+  set out [open $file.partial w]
+  puts $out [join {cell kind paths setup_ps setup_from setup_to hold_ps hold_from hold_to} \t]
+  foreach row [lsort -real -index 3 $rows] {
+    puts $out [join $row \t]
+  }
+  close $out
+  file rename -force $file.partial $file
+  set setup [lindex [lsort -real -index 3 $rows] 0]
+  set hold [lindex [lsort -real -index 6 $rows] 0]
+  say [format "%s: %d spare cells, worst setup %.1f ps (%s to %s), worst hold %.1f ps (%s to %s)" $corner \
+    [llength $cells] [lindex $setup 3] {*}[lrange $setup 4 5] [lindex $hold 6] {*}[lrange $hold 7 8]]
+  say "$corner: wrote $file"
+}
+
+if {[catch {measure} message]} {
+  say "$corner: cannot run: $message"
+  exit 2
+}
+exit 0
