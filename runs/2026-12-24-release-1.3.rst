@@ -117,8 +117,85 @@ equal e216c2f's. Its detailed routing took 41 minutes for the first pass alone
 when this record was written, so release 1.3 has no sign-off run, no
 recorded figures and no refreshed views yet.
 
+Release 1.3 build
+-----------------
+
+``make signoff`` from an empty build folder at 28d66f3 (stage inputs equal to
+c026bc3's), 8 threads, in one piece. It started at 07:03 and ended at about
+12:10. Detailed routing took 2 hours 14 minutes (17,796, 2,363 and 1,632
+violations after the first three passes, 0 at the end), the routed ECO 77
+minutes. The databases repeat the earlier builds up to global routing:
+``3_place.odb`` ``ac63ab14f61b``, ``4_cts.odb`` ``d40a0e5b2541``,
+``5_1_grt.odb`` ``d11931ba8098``. Its final database is ``3d98766515f7``
+(sha256, first 12 digits). No second build reached detailed routing, so the
+final database's repeatability is still not shown.
+
+The sign-off run gave ``SIGNOFF FAIL``: 29 checks passed, and only
+``rebuilt`` failed, because the committed views were release 1.2's. Commit
+dc2024d adds this build's views. Every own script passed (scan-shift, xcheck,
+stall-report, check-targets, check-spares, clock-breakdown).
+
+.. list-table:: Release 1.3 build against the release 1.2 figures
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Release 1.3 build
+     - Met
+   * - Setup at SS (sign-off)
+     - at least +20 ps
+     - +26.8 ps
+     - yes
+   * - Hold at SS, TT, FF (sign-off)
+     - at least +5 ps
+     - +15.2, +8.9, +6.0 ps
+     - yes
+   * - Register skew, ``clk`` at SS (``check-targets``)
+     - at most 50 ps
+     - 48.5 ps
+     - yes
+   * - Insertion delay, ``clk`` at SS (``check-targets``)
+     - at most 272.0 ps
+     - 281.1 ps
+     - **no**
+   * - Clock pin slew at TT (sign-off)
+     - at most 54 ps
+     - 44.7 ps
+     - yes
+   * - Hold buffers (``clock-breakdown`` at FF)
+     - at most 3,800
+     - 1,904
+     - yes
+   * - Standard-cell power (``clock-breakdown``, total less RAMs)
+     - at most 21.0 mW plus the spares' draw
+     - 21.07 mW, of which spare flops 0.09 mW and spare gates 0.00 mW
+     - yes on the roles measured (21.09 mW allowed); the tree buffers that
+       the spare flops cost are not measured apart
+   * - Outline
+     - unchanged
+     - 169.668 x 170.64 um
+     - yes
+   * - Spares (``check-spares``)
+     - 0.5% of the cells, 20 um reach
+     - 735 cells in 49 groups, 1.08%, farthest cell 16.2 um, 49 spare
+       flops all in chains
+     - yes
+
+Other figures of the sign-off run: 67,953 placed cells, cell area 9,553 um2,
+wire length 378,379 um, power 77.07 mW with the RAMs' estimate, IR drop 0.74%,
+port skew 25.1 ps, 0 router and 0 DRC violations.
+
+The insertion delay rose from 269.2 ps (release 1.2) to 281.1 ps. Its cause
+was not analysed in this session; the spare flops' leaf moves and the 735
+fixed cells that the tree and the balance rounds route around are the first
+suspects.
+
 Not run or not checked
 ----------------------
 
-Detailed routing, the routed ECO and the final stage were not run twice, so
-the final database's repeatability is not shown beyond global routing.
+- Detailed routing, the routed ECO and the final stage were not run twice, so
+  the final database's repeatability is not shown beyond global routing.
+- No sign-off run at dc2024d (with the views) has run, neither ``make
+  signoff`` from an empty folder nor a run on this build's database, so release
+  1.3 is not signed off.
+- The insertion delay misses its bound (281.1 against 272.0 ps).

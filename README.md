@@ -24,13 +24,18 @@ release 1.0 (commit f0d3a73) stay buildable at their commits.
 The flow on `main` after release 1.2 is **not signed off**. It builds toward
 release 1.3: the base layers hold 49 groups of spare cells (specification,
 Spare cells), and placement and the tree stage repeat exactly from run to run
-(design review DR-33). The release 1.3.1 change, a start refused while
-`CUTOFF` reads 0, stands as patches in `eco/no_cutoff/`; its patch onto spare
-cells passes sign-off's `equiv` and `rtl` checks on a global-route database,
-and its routing has not run. No `make signoff` of this flow has finished yet.
-The run records [Spare cells and a repeatable
-base](runs/2026-12-24-release-1.3.rst) and [Start without a cutoff:
-function](runs/2026-12-24-no-cutoff-function.rst) say how far each got.
+(design review DR-33). One `make signoff` from an empty build folder at
+28d66f3 ran in one piece: its sign-off run failed only on `rebuilt`, since the
+committed views were release 1.2's, and every own script passed. Commit
+dc2024d adds its views; no sign-off run at that commit has run yet. That build
+holds every release 1.2 figure but one: the insertion delay at SS is 281.1 ps
+against 272.0 ps. The run record [Spare cells and a repeatable
+base](runs/2026-12-24-release-1.3.rst) gives its figures. The release 1.3.1
+change, a start refused while `CUTOFF` reads 0, stands as patches in
+`eco/no_cutoff/`; its patch onto spare cells passed sign-off's `equiv` and `rtl`
+checks on a global-route database before the spare choice was changed, and its
+routing has not run ([Start without a cutoff:
+function](runs/2026-12-24-no-cutoff-function.rst)).
 
 Release 1.2 keeps the function, the constraints and the outline of releases
 1.0 and 1.1, and meets every release 1.1 target that release 1.1 missed:
