@@ -25,10 +25,17 @@ view = pya.LayoutView()
 
 # Fixed colors for the frame, and spread hues for the units
 fixed = {"die": 0x404040, "core": 0x808080, "keepout": 0xff2020, "macro": 0x6080ff, "tap": 0x303030, "pin": 0xffffff}
-units = sorted(kind for kind in groups if kind not in fixed)
+# IMAGE_COLORS gives kinds a color of their own, as "kind=rrggbb kind=rrggbb", and lists
+# them first and drawn in that order
+chosen = {}
+for entry in os.environ.get("IMAGE_COLORS", "").split():
+    kind, _, color = entry.partition("=")
+    chosen[kind] = int(color, 16)
+units = [kind for kind in chosen if kind in groups] + sorted(kind for kind in groups if kind not in fixed and kind not in chosen)
 colors = dict(fixed)
-for index, unit in enumerate(units):
-    red, green, blue = colorsys.hsv_to_rgb(index / max(1, len(units)), 0.8, 0.95)
+colors.update(chosen)
+for index, unit in enumerate(kind for kind in units if kind not in chosen):
+    red, green, blue = colorsys.hsv_to_rgb(index / max(1, len(units) - len(chosen)), 0.8, 0.95)
     colors[unit] = (int(red * 255) << 16) | (int(green * 255) << 8) | int(blue * 255)
 
 # Legend to the right of the die, a swatch and a name for each unit
@@ -69,5 +76,5 @@ os.replace(image_file + ".partial.png", image_file)
 
 # Legend in the log
 for kind in units:
-    print(f"image: #{colors[kind]:06x} {kind}, {len(groups[kind])} cells")
+    print(f"image: #{colors[kind]:06x} {kind}, {len(groups[kind])} boxes")
 print(f"image: wrote {image_file}")

@@ -121,8 +121,7 @@ Release 1.3 build
 -----------------
 
 ``make signoff`` from an empty build folder at 28d66f3 (stage inputs equal to
-c026bc3's), 8 threads, in one piece. It started at 07:03 and ended at about
-12:10. Detailed routing took 2 hours 14 minutes (17,796, 2,363 and 1,632
+c026bc3's), 8 threads, in one piece. It started at 07:03 and ended at 12:18. Detailed routing took 2 hours 14 minutes (17,796, 2,363 and 1,632
 violations after the first three passes, 0 at the end), the routed ECO 77
 minutes. The databases repeat the earlier builds up to global routing:
 ``3_place.odb`` ``ac63ab14f61b``, ``4_cts.odb`` ``d40a0e5b2541``,

@@ -368,6 +368,16 @@ the standard-cell area without taps, fill and macros.
      - 0
      - 
      - 9,534
+   * - :doc:`2026-12-24-release-1.3` (release 1.3 build)
+     - 28d66f3
+     - sign-off (rebuilt failed)
+     - 67,953
+     - +26.8
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 9,553
    * - :doc:`2026-12-24-no-cutoff-function` (release 1.3.1 function and patch)
      - 8a21686
      - patch on the global-route database, equiv and rtl
