@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/plaice_ie.toml
 
-.PHONY: all test ci model cases proof cycles signoff-function signoff-early signoff clean
+.PHONY: all test ci model cases proof cycles signoff-function signoff-early signoff signoff-base clean
 
 all: place
 
@@ -41,9 +41,24 @@ signoff-function:
 signoff-early: $(FLOW_BUILD)/3_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_place.odb -j 4 --out build/signoff/early
 
-# Every level from a clean checkout to GDS, the whole sign-off run and the own scripts
+# Release 1.3.1: the release 1.3 base from a clean checkout to GDS, the patch onto its
+# spare cells, the whole sign-off run of the patched layout and the own scripts on it
 # The own scripts run even when the sign-off run fails, so that every miss is listed.
+# signoff-base signs off the base alone, as release 1.3 did.
+ECO_OWN := OWN_DATABASE=$(ECO_FLOW_BUILD)/6_final.odb OWN_DIR=$(ECO_BUILD)/own \
+  OWN_POWER_TABLE=build/signoff/plaice_ie_eco/power/instances.tsv \
+  OWN_XCHECK_ARGS="--design $(ECO_BUILD)/design.json --models $(ECO_SOURCE)/tb/models --testbench $(ECO_SOURCE)/tests/xcheck_tb.sv"
 signoff:
+	$(MAKE) final views
+	$(MAKE) eco-layout
+	@status=0; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j 8 || status=1; \
+	$(MAKE) -k own-scripts $(ECO_OWN) || status=1; \
+	$(MAKE) eco-report || status=1; \
+	sha256sum $(FLOW_BUILD)/6_final.odb $(ECO_FLOW_BUILD)/6_final.odb || status=1; \
+	exit $$status
+
+signoff-base:
 	$(MAKE) final views
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 || status=1; \

@@ -119,3 +119,11 @@ eco-report: $(ECO_FLOW_BUILD)/6_final.odb $(ECO_FLOW_BUILD)/6_final.def $(ECO_FL
 	  PATHS_DATABASE=$(ECO_FLOW_BUILD)/6_final.odb PATHS_SPEF=$(ECO_FLOW_BUILD)/6_final.spef PATHS_OUT=$(ECO_REPORT) \
 	    PATHS_CORNER=$$corner $(ECO_OPENROAD) eco/no_cutoff/paths.tcl | grep '^eco-paths:' || exit 1; \
 	done
+
+# Copy the patched layout's abstract and timing models into the committed folder
+# Sign-off of release 1.3.1 compares them with the ones that eco-layout builds.
+.PHONY: eco-views-refresh
+eco-views-refresh:
+	@mkdir -p $(ECO_PATCH_DIR)/views
+	cp $(addprefix $(ECO_BUILD)/views/views/$(FLOW_DESIGN),.lef _ss.lib _ff.lib) $(ECO_PATCH_DIR)/views/
+	@echo "eco: copied the abstract and timing models to $(ECO_PATCH_DIR)/views"

@@ -33,8 +33,10 @@ scan-shift: $(OWN_DATABASE)
 	  --netlist $(OWN_DIR)/scan_shift/plaice_ie.v --out $(OWN_DIR)/scan_shift --jobs $(OWN_THREADS))
 
 # No control output unknown after reset, in four-state simulation of the RTL
+# OWN_XCHECK_ARGS points it at another copy of the sources, such as a patched one.
+OWN_XCHECK_ARGS ?=
 xcheck:
-	$(call own_run,xcheck,timeout $(OWN_TIMEOUT) $(PYTHON) scripts/xcheck.py --out $(OWN_DIR)/xcheck)
+	$(call own_run,xcheck,timeout $(OWN_TIMEOUT) $(PYTHON) scripts/xcheck.py $(OWN_XCHECK_ARGS) --out $(OWN_DIR)/xcheck)
 
 # Fanout, buffering and slack of every stall copy and stream broadcast, one corner in each session
 stall-report: $(OWN_DATABASE) $(OWN_SPEF)

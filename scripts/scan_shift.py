@@ -155,7 +155,7 @@ def trace_chains(instances, assigns, directions):
     results = []
     for chain in range(CHAINS):
         port_in, port_out = f"scan_in[{chain}]", f"scan_out[{chain}]"
-        net, length, inverters, visited, problem, last = port_in, 0, 0, set(), "", "scan_in"
+        net, length, inverters, visited, problem, last = port_in, 0, 0, [], "", "scan_in"
         while True:
             found = reach(net)
             scan_inputs = [(name, found[candidate]) for candidate in found
@@ -171,14 +171,14 @@ def trace_chains(instances, assigns, directions):
             if last in visited:
                 problem = f"loops at {last}"
                 break
-            visited.add(last)
+            visited.append(last)
             length += 1
             inverters += parity
             net = instance_pins[last].get("QN")
             if net is None:
                 problem = f"{last} has no QN net"
                 break
-        results.append((length, (length + inverters) % 2, problem))
+        results.append((length, (length + inverters) % 2, problem, visited))
     return results
 
 
@@ -204,12 +204,24 @@ def main():
     if missing:
         raise CannotRun(f"no pin directions for {missing[:5]}")
     chains = trace_chains(instances, assigns, directions)
-    for chain, (length, invert, problem) in enumerate(chains):
+    for chain, (length, invert, problem, _) in enumerate(chains):
         clock = "cfg_clk" if chain == CFG_CHAIN else "clk"
         if problem:
             say(f"chain {chain} on {clock}: broken in the netlist after {length} flops, {problem}")
         else:
             say(f"chain {chain} on {clock}: {length} flops, {'inverting' if invert else 'upright'} from the netlist")
+
+    # Name the chain of every spare flop that a patch has put to use
+    # A free spare flop takes its group's tie on D, so any other D net marks one in use.
+    for master, name, pins in instances:
+        group = re.match(r"(spare_g[0-9]+)_", name)
+        if not group or not master.startswith("SDF") or pins.get("D") in (f"{group.group(1)}_lo", f"{group.group(1)}_hi"):
+            continue
+        holders = [(chain, members.index(name)) for chain, (_, _, _, members) in enumerate(chains) if name in members]
+        if not holders:
+            raise CannotRun(f"spare flop {name} in use, with D on {pins.get('D')}, is in no chain")
+        chain, position = holders[0]
+        say(f"spare flop {name} in use (D on {pins.get('D')}), chain {chain} position {position + 1} of {chains[chain][0]}")
 
     # Build the simulator
     binary = os.path.join(work, "obj", "Vscan_shift_tb")
@@ -230,10 +242,10 @@ def main():
     # Shift, with each chain's length and polarity from the netlist
     expected = os.path.join(work, "chains.txt")
     with open(expected, "w") as handle:
-        for chain, (length, invert, problem) in enumerate(chains):
+        for chain, (length, invert, problem, _) in enumerate(chains):
             if not problem:
                 handle.write(f"{chain} {length} {invert}\n")
-    longest = max(length for length, _, _ in chains)
+    longest = max(length for length, _, _, _ in chains)
     plusargs = [f"+chains={expected}", f"+cycles={longest + 256}"]
     step = time.time()
     try:
