@@ -7,8 +7,9 @@ later added the cases DR-11 to DR-15, the first whole sign-off run the
 cases DR-16 to DR-20, the release runs the cases DR-21 and DR-22, and the
 reading of release 1.0 the cases DR-23 to DR-26, the first release 1.1
 build the cases DR-27 to DR-29, and the build of 1a9c71c the cases DR-30 to
-DR-32, and the reading of release 1.2 and the spare cells of release 1.3 the
-cases DR-33 to DR-36. Each row gives the failing case, its
+DR-32, the reading of release 1.2 and the spare cells of release 1.3 the
+cases DR-33 to DR-36, the release 1.3.1 patch the case DR-37, and the reading
+of the release 1.3 build the case DR-38. Each row gives the failing case, its
 severity, the change made, and the test or run that covers it. Bench runs are
 named by their plusargs (for example ``test=stalls``). RTL assertions fail any
 bench run in which they fire.
@@ -343,8 +344,8 @@ bench run in which they fire.
      - The specification carries no breakdown figures. Each release build's
        breakdown stands in its run record, which the README's figures name,
        and ``make clock-breakdown`` writes it in every ``make signoff``.
-     - the run records of releases 1.0 to 1.2; the release 1.3 build's
-       breakdown is not recorded yet
+     - the run records of releases 1.0 to 1.2, and of the release 1.3 build
+       (run record "Spare cells and a repeatable base", Clock breakdown)
    * - DR-35
      - Most registers are gated, so a spare flop's nearest leaf that clocks a
        working register lay up to 105 um away. Moving the spare flops there
@@ -372,4 +373,33 @@ bench run in which they fire.
        the resynthesized netlist is the proof.
      - sign-off's ``equiv`` on the patch written onto the release 1.3 build's
        global-route database (run record "Start without a cutoff:
-       function"); the routed ECO has not been built
+       function"), and on the routed patch of the ECO trial on the release
+       1.3 build's final database (run record "Start without a cutoff: patch
+       on spare cells")
+   * - DR-37
+     - The patch took each spare gate nearest the drivers of its inputs. The
+       gates on ``force_ready``'s paths into ``step_active`` and ``done``
+       were then placed for the ``CUTOFF`` flops, far from their registers,
+       and the worst path through the patch read +10.7 ps at SS on the
+       release 1.3 global-route database with placement parasitics, against
+       the +20 ps that release 1.3 holds.
+     - medium
+     - The six gates that join a register path the base already times take
+       first the free spare nearest the midpoint of their register and its
+       old data driver (``reserve`` in ``eco/no_cutoff/eco.tcl``).
+     - the same trial with the reserved spares (+76.5 ps), and ``make
+       eco-report`` on the routed patch of the ECO trial (worst path +55.3 ps
+       at SS, hold +11.9 ps at FF); run record "Start without a cutoff:
+       patch on spare cells"
+   * - DR-38
+     - The pins are placed after a first placement, next to their logic, and
+       the spare groups changed that placement. 344 of the 353 signal pins of
+       release 1.3 lie elsewhere along their edge than in release 1.2, though
+       each keeps its edge and layer, so a chip that placed release 1.2 must
+       route to the block again.
+     - medium
+     - Not fixed. Release 1.3.1 keeps the pins of release 1.3 (sign-off
+       ``frozen``, ``pins``). Fixing the pins of a later base to a committed
+       list would keep them from release to release.
+     - the abstract of release 1.3 against that of release 1.2 (integration
+       notes, Placement and pins)

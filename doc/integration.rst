@@ -7,14 +7,15 @@ page gives what you need to place the block, connect its supply and time it at
 the chip level. The ports and registers themselves are described in
 :doc:`interface`.
 
-The figures on this page come from the final database of release 1.2 (run
-record "Clock balance rounds and port hold"), which ``make signoff`` built from
-an empty build folder (commit 9d4cb84, its ECO stage at 72052d6;
-``6_final.odb``, sha256 ``36cf5732651a``). Release 1.2 keeps the outline, the
-pins, the supply straps and the constraints of releases 1.0 and 1.1, with the
-clock tree of release 1.1 balanced again after routing, so the clock latencies
-and the hold margins below changed. Three runs on it are quoted, and each
-table names its own:
+The figures on this page come from the final database of the release 1.3
+build (run record "Spare cells and a repeatable base"), which ``make signoff``
+made from an empty build folder at 28d66f3 (``6_final.odb``, sha256
+``3d98766515f7``). Release 1.3 keeps the outline, the supply straps and the
+constraints of release 1.2, and every pin stays on its edge and layer. It adds
+49 groups of spare cells (735 cells) to the base layers, so the placement, the
+clock tree and the hold repair are new. The pin positions along the edges, the
+clock latencies, the port slack, the hold margins and the scan chains below
+changed with them. Three runs on it are quoted, and each table names its own:
 
 .. list-table::
    :header-rows: 1
@@ -22,18 +23,23 @@ table names its own:
    * - Run
      - What it is
    * - views run
-     - ``make views`` on that database, in the same ``make signoff``; its
+     - ``make views`` on that database, in the same ``make signoff``. Its
        abstract and timing models equal the ones committed under ``views/``
+       at dc2024d
    * - sign-off run
-     - the whole sign-off run with ``--record`` on that database, at commit
-       2276e0f
+     - the sign-off run of the release 1.3 build, the whole sign-off run that
+       the same ``make signoff`` made on that database at 28d66f3. It gave
+       SIGNOFF FAIL only on the ``rebuilt`` check, because the committed views
+       were still release 1.2's, and every other check passed
    * - port run
      - ``make port-slack`` on that database, which times each corner in an OpenROAD session of its own with the
        SPEF and the ``func`` constraints on the built tree, and reports the
        worst path from or to each group of ports
 
 Figures that rest on the RAMs' typical-only Liberty view are marked as
-estimates.
+estimates. No sign-off run has yet run with the release 1.3 views committed,
+and the mean ``clk`` arrival at SS misses the block's own bound of 272.0 ps, so
+release 1.3 is not signed off.
 
 Views
 -----
@@ -42,14 +48,21 @@ Views
 ``build/plaice_ie/views/``. ``make views-refresh`` copies the abstract and the
 two timing models into ``views/`` in the repository, and sign-off checks that
 the committed copies equal a fresh build. Run it, and commit ``views/``,
-whenever the final database changes. The committed models are those of the
-release 1.2 build. Two clean builds of release 1.0 on one machine at 8 threads
-gave byte-equal final databases and views (see the run record "Release 1.0"),
-and the tree stage of release 1.1 gave a byte-equal database at 4 and at 8
-threads. The tree stage of the release 1.2 build was not byte-equal to that
-of an earlier build of the same tree flow at 8 threads (commit 1a9c71c), though
-their global-route figures were equal. A build on another machine was not tried and may give models that
-differ from the committed ones.
+whenever the final database changes. The committed abstract and models are
+those of the release 1.3 build, and they are byte-equal to the ones that its
+views run wrote.
+
+In release 1.2 the tree stage did not repeat at 8 threads, because the ties of
+cell mirroring followed the history of the session. From release 1.3 the
+placement and tree stages mirror the cells in a session that has only read the
+database. The release 1.3 build's ``3_place.odb``, ``4_cts.odb`` and
+``5_1_grt.odb`` are byte-equal to those of earlier builds of the same flow
+(sha256 ``ac63ab14f61b``, ``d40a0e5b2541`` and ``d11931ba8098``). A second
+whole build from an empty folder had not finished when these notes were
+written, so it is not shown that detailed routing, the routed ECO and the
+final stage repeat, nor that a rebuild gives the committed views. A build on
+another machine was not tried and may give models that differ from the
+committed ones.
 
 .. list-table::
    :header-rows: 1
@@ -102,7 +115,7 @@ them because ``write_timing_model`` counts the clock port's driver into every
 arc. Models written from the final database of the first whole sign-off run
 (flow of commit 4290784) compared as follows with models written from the
 same database in the same way but with the driver kept. The comparison was
-not repeated on the release database:
+not repeated on a release database, release 1.3's included:
 
 .. list-table::
    :header-rows: 1
@@ -143,30 +156,33 @@ run is as follows, with pin centres measured from the block's lower left corner:
      - M5
      - ``home_*``
      - 71
-     - x = 20.844 to 89.676 um
+     - x = 20.844 to 89.964 um
    * - north
      - M5
      - ``cfg_*``, with ``cfg_clk`` and ``cfg_rst_n``
      - 81
-     - x = 111.372 to 126.060 um
+     - x = 111.372 to 127.692 um
    * - west
      - M4
      - ``halo_*``
      - 74
-     - y = 114.636 to 124.428 um
+     - y = 115.116 to 124.428 um
    * - east
      - M4
      - ``force_*``
      - 106
-     - y = 78.348 to 112.044 um
+     - y = 79.596 to 112.140 um
    * - south
      - M5
      - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - 21
-     - x = 111.276 to 123.756 um
+     - x = 111.276 to 135.564 um
 
-``clk`` lies at x = 112.716 um on the south edge and ``cfg_clk`` at x = 114.348
-um on the north edge. Signals inside the block use M1 to M7.
+``clk`` lies at x = 112.620 um on the south edge and ``cfg_clk`` at x = 113.868
+um on the north edge. Signals inside the block use M1 to M7. The placement
+stage puts the pins next to their logic, so 344 of the 353 signal pins lie
+elsewhere along their edge than in release 1.2. Take the pin positions from
+the committed abstract, not from a chip layout made for release 1.2.
 
 Keep-out
 ~~~~~~~~
@@ -216,7 +232,7 @@ block's edge. The pins of the views run are these:
 The static drop from the chip's supply to any cell must stay within 2% of the
 supply. The drop in the chip grid up to these pins and the drop inside the
 block add, so the chip grid may use only what the block leaves. In the sign-off
-run, fed at its M9 pins with the workload's power of 79.3 mW (56.0 mW of it in
+run, fed at its M9 pins with the workload's power of 77.1 mW (56.0 mW of it in
 the RAMs, an estimate), the block alone drops 0.74% (5.21 mV) on VDD and 0.62%
 (4.35 mV) on VSS, both worst over halo record RAMs in the north row
 (``g_ram[1].g_halo.u_ram.u_ram`` on VDD, ``g_ram[0].g_halo.u_ram.u_ram`` on
@@ -246,15 +262,15 @@ after a short ``rst_n`` pulse.
    * - ``clk``
      - 941.176 ps
      - 5 ns
-     - 189.5 to 289.7 ps
-     - 120.5 to 186.8 ps
-     - 269.2 / 201.3 / 163.4 ps
+     - 210.5 to 302.5 ps
+     - 131.2 to 188.1 ps
+     - 281.1 / 209.5 / 169.5 ps
    * - ``cfg_clk``
      - 4 ns
      - 5 ns
-     - 88.0 to 109.2 ps
-     - 53.3 to 62.3 ps
-     - 105.7 / 78.2 / 62.6 ps
+     - 76.3 to 104.2 ps
+     - 46.0 to 60.9 ps
+     - 102.4 / 76.0 / 61.0 ps
 
 The latencies of the models (views run) are the models' minimum and maximum
 clock tree paths, from an ideal edge at the pin, over the rising and falling
@@ -263,14 +279,15 @@ SDC's port driver in front of the pin, and the port budgets count from the
 register nearest it. Balance the chip's tree so that this mean lines up with
 the registers of the block's neighbors, which means treating the block's clock
 pin as a sink with the mean arrival as its insertion delay. The ``clk`` pin
-loads its driver with 14.2 fF at SS and 14.7 fF at FF, and ``cfg_clk`` with
-3.4 fF and 3.9 fF (views run). The mean ``clk`` arrival is 2.4 ps earlier at SS
-than release 1.1's (271.6 ps) and 2.8 ps earlier than release 1.0's, so a chip
-tree balanced to either needs at most that much change; ``cfg_clk`` arrives
-within 0.5 ps of release 1.1. The models' ``clk`` latencies span 100.2 ps at
-SS (98.2 ps in release 1.1) because they include the RAMs, which the tree
-clocks ahead of the registers; the registers alone span 42.8 ps at SS (57.9 ps
-in release 1.1). Hold at FF inside the block is +6.2 ps (sign-off run).
+loads its driver with 13.6 fF at SS and 14.0 fF at FF, and ``cfg_clk`` with
+3.5 fF and 4.0 fF (views run). The mean ``clk`` arrival at SS is 11.9 ps later
+than release 1.2's (269.2 ps), so a chip tree balanced to release 1.2 must be
+balanced again. ``cfg_clk`` arrives 3.3 ps earlier at SS than in release 1.2
+(105.7 ps). The models' ``clk`` latencies span 92.0 ps at SS (100.2 ps in
+release 1.2) because they include the RAMs, which the tree clocks ahead of the
+registers. The registers alone span 48.5 ps at SS (``make check-targets`` in
+the same ``make signoff``, 42.8 ps in release 1.2). Hold at FF inside the
+block is +6.0 ps (sign-off run, +6.2 ps in release 1.2).
 
 Port budgets
 ------------
@@ -322,9 +339,11 @@ Port slack and hold margin
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The slack that each interface keeps against its budget in ``func`` mode, in the
-port run, is given below in ps. Its worst setup slack, 30.5 ps at SS on
-``force_ready``, equals the sign-off run's setup WNS; the two were not
-compared path by path for this release.
+port run, is given below in ps. Its worst setup slack is 48.0 ps at SS, on
+the ``halo_*`` inputs. The sign-off run's setup WNS, +26.8 ps at SS, lies on a
+path between two registers inside the block (from ``u_import.u_halo_buffer``
+to ``u_import.halo_count``), so no port sets it. In release 1.2 the worst port
+path, 30.5 ps at SS on ``force_ready``, equalled the sign-off run's WNS.
 
 .. list-table::
    :header-rows: 1
@@ -337,89 +356,89 @@ compared path by path for this release.
      - Hold TT
      - Hold FF
    * - ``halo_*`` inputs
-     - 64.8
-     - 155.2
-     - 205.3
-     - 49.8
-     - 25.0
-     - 12.8
+     - 48.0
+     - 145.2
+     - 199.3
+     - 26.2
+     - 16.3
+     - 10.2
    * - ``halo_ready``
-     - 136.0
-     - 201.4
-     - 239.6
-     - 195.4
-     - 135.7
-     - 96.9
+     - 138.8
+     - 215.9
+     - 253.1
+     - 199.3
+     - 140.7
+     - 106.3
    * - ``home_*`` inputs
-     - 201.9
-     - 297.2
-     - 351.8
-     - 49.9
-     - 25.7
-     - 13.3
+     - 180.9
+     - 281.9
+     - 338.7
+     - 35.0
+     - 20.8
+     - 10.2
    * - ``home_ready``
-     - 330.6
-     - 392.0
-     - 427.4
-     - 126.6
-     - 86.1
-     - 60.7
+     - 220.0
+     - 303.0
+     - 351.4
+     - 119.5
+     - 80.1
+     - 57.2
    * - ``force_ready``
-     - 30.5
-     - 170.0
-     - 241.9
-     - 87.1
-     - 59.4
-     - 43.4
+     - 48.8
+     - 184.0
+     - 254.8
+     - 42.8
+     - 24.8
+     - 16.6
    * - ``force_*`` outputs
-     - 221.1
-     - 297.6
-     - 336.5
-     - 94.8
-     - 63.9
-     - 44.2
-   * - ``cfg_*`` inputs
-     - 1647.8
-     - 1742.3
-     - 1791.6
+     - 224.0
+     - 303.3
+     - 348.8
+     - 85.8
+     - 57.8
      - 40.5
-     - 25.8
-     - 14.7
+   * - ``cfg_*`` inputs
+     - 1593.6
+     - 1709.8
+     - 1768.9
+     - 38.1
+     - 25.5
+     - 14.2
    * - ``cfg_*`` outputs
-     - 1762.5
-     - 1827.5
-     - 1864.8
-     - 82.9
-     - 55.6
-     - 39.0
+     - 1777.5
+     - 1837.5
+     - 1871.8
+     - 84.1
+     - 56.9
+     - 40.4
    * - ``scan_in`` 0 to 7
-     - 168.1
-     - 261.2
-     - 313.7
-     - 115.0
-     - 73.9
-     - 48.6
+     - 179.5
+     - 271.4
+     - 321.9
+     - 125.5
+     - 87.4
+     - 63.1
    * - ``scan_in[8]``
-     - 2059.9
-     - 2152.5
-     - 2203.8
-     - 207.6
-     - 143.5
-     - 106.7
+     - 2035.5
+     - 2125.8
+     - 2176.3
+     - 224.3
+     - 162.5
+     - 127.7
    * - ``scan_out`` 0 to 7
-     - 179.0
-     - 284.5
-     - 339.4
-     - 136.1
-     - 95.8
-     - 72.1
+     - 210.7
+     - 305.3
+     - 356.1
+     - 129.5
+     - 86.5
+     - 61.8
    * - ``scan_out[8]``
-     - 2116.9
-     - 2193.3
-     - 2234.6
-     - 211.4
-     - 148.7
-     - 110.1
+     - 2164.5
+     - 2225.0
+     - 2259.9
+     - 176.8
+     - 123.0
+     - 90.3
 
 The hold slack is the margin that the block leaves for its neighbors. At an
 input it is how far ahead of the block's mean clock arrival a neighbor's data
@@ -428,12 +447,11 @@ holds its old value, which covers the hold time of the neighbor's register and
 any lag of its clock behind the block's. The flow repairs hold with 6 ps of
 margin at global route and in the routed ECO (11 ps into the registers that
 capture an input port), and at the fast corner the halo, home and
-configuration inputs keep 12.8 to 14.7 ps (6.2 to 12.1 ps in release 1.1,
-6.1 to 11.6 ps in release 1.0), so keep the skew between the
-block's registers and those of its neighbors below that, or add delay on the
-neighbors' side. Flat timing can read a block's hold a few picoseconds worse
-than the block alone, so time the configuration and halo inputs flat at the
-fast corner.
+configuration inputs keep 10.2 to 14.2 ps (12.8 to 14.7 ps in release 1.2),
+so keep the skew between the block's registers and those of its neighbors
+below that, or add delay on the neighbors' side. Flat timing can read a
+block's hold a few picoseconds worse than the block alone, so time the
+configuration and halo inputs flat at the fast corner.
 
 Resets
 ------
@@ -473,8 +491,8 @@ Scan
 
 In ``shift`` mode ``scan_en`` is 1 and both clocks run at 200 MHz. Every flop
 except the synchronizer stages is a scan flop, and no chain crosses a domain.
-``make scan-shift`` on that database shifted a pattern through every chain of
-the final netlist:
+``make scan-shift`` on that database, in the same ``make signoff``, shifted a
+pattern through every chain of the final netlist:
 
 .. list-table::
    :header-rows: 1
@@ -487,13 +505,13 @@ the final netlist:
    * - 0 to 6
      - ``scan_in[0]`` to ``scan_in[6]``, ``scan_out[0]`` to ``scan_out[6]``
      - ``clk``
-     - 1,258 each
+     - 1,264 each
      - upright
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``clk``
-     - 1,253
-     - inverting
+     - 1,260
+     - upright
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
      - ``cfg_clk``
@@ -501,8 +519,10 @@ the final netlist:
      - inverting
 
 A chain with an odd number of flops returns its pattern inverted, because every
-scan flop's output is inverted. Chains 0 to 6 return it upright and chains 7
-and 8 inverted. Hold ``scan_en`` at 0 in functional operation.
+scan flop's output is inverted. Chains 0 to 7 return it upright and chain 8
+inverted. The ``clk`` chains hold the 49 spare flops as well, 49 flops more
+than in release 1.2 (1,258 each in chains 0 to 6 and 1,253 in chain 7), so
+chain 7 no longer inverts. Hold ``scan_en`` at 0 in functional operation.
 
 Spare cells and late changes
 ----------------------------
@@ -539,17 +559,82 @@ holds the final database to that.
 
 A change fits the spares when its new logic, mapped onto these cells, needs no
 more of a kind than the groups within reach of the logic it joins hold, and
-its new paths close on the wire that routing gives them. A change beyond that
-needs a new placement. On this machine the flow from placement to the final
-database takes about two and a half hours, the clock tree and the hold
-repair are rebuilt, and the clock latencies, the port slack and the timing
-views change, so the chip must take the new views and time the block again.
+its new paths close on the wire that routing gives them. Release 1.3.1 took
+31 gates and one flop from ten groups around the configuration registers, so
+the release 1.3.1 layout leaves the spares below free.
 
-Release 1.3.1 carries the first such change, the refusal of a start while
-``CUTOFF`` reads 0. Its patched sources, tests and synthesis are in place
-(``make eco-source``, ``eco-bench``, ``eco-synth``); the metal-only ECO onto
-the release 1.3 database has not been built yet, so no procedure is given
-here until one has run.
+.. list-table:: Free spares of release 1.3.1 (gates from ``make check-spares`` on the patched database of the ECO trial, flops from the patch)
+   :header-rows: 1
+
+   * - Cell
+     - Free
+   * - ``SDFHx4``
+     - 48
+   * - ``AND4x1``
+     - 81
+   * - ``INVx2``
+     - 89
+   * - ``AO21x1``, ``OR4x1``
+     - 46 and 47
+   * - ``NAND2x1``, ``NOR2x1``, ``OA21x2``, ``AO22x1``, ``XOR2x1``, ``BUFx2``
+     - 49 each
+
+A metal-only change
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.3.1 shows the procedure, and ``eco/no_cutoff/`` holds every file
+of it. A change of your own takes a folder of its own beside it.
+
+#. Write the change as patches to ``rtl/``, ``model/``, ``tb/`` and
+   ``tests/``. ``make eco-source`` applies them to a copy in
+   ``build/eco/src/`` and stops on any hunk that does not apply exactly, so
+   the frozen sources stay as the base was built.
+#. Run ``make eco-model``, ``make eco-bench`` and ``make eco-function`` on the
+   copy: the model, the testbench and the function groups of sign-off,
+   mutants included.
+#. Run ``make eco-synth``. Its netlist is ``files.synth`` in the ECO's
+   sign-off configuration, so the equivalence check compares the patched
+   layout with the new function.
+#. Write the mapping script (``eco.tcl``). It names the registers whose next
+   state changes, writes the new terms as spare gates over nets that the base
+   already has, and moves each register's data input onto its new net. A gate
+   that joins a path the base already times should take the spare next to its
+   register, as ``reserve`` does, before the rest of the patch takes any.
+#. Run ``make eco-layout``. It opens ``build/plaice_ie/6_final.odb``, runs the
+   mapping, stops if any cell was added, removed, moved or resized, reroutes
+   every net whose pins changed and writes the final stage, the GDS and the
+   views into ``build/eco/``. For release 1.3.1 the routing took 21 minutes.
+#. Run ``signoff run signoff/plaice_ie_eco.toml``, then ``make eco-report``
+   for the spares used, the metal by layer, the new paths' slack at SS, TT
+   and FF and a picture, and ``make eco-views-refresh``. Commit the views.
+
+In release 1.3.1, ``make signoff`` runs all of this after building the base.
+Sign-off's ``frozen`` check compares the patched layout with the base's final
+database. It holds the standard cells, the RAMs, the taps and the fill to the
+same masters and places (``base_layers``), the pin shapes (``pins``) and the
+die and core (``outline``), so that only the layers from the first metal up
+may change. It does not limit which nets are rerouted, and the detailed router
+moves some neighbours of the patch (six in release 1.3.1). ``equiv`` and
+``rtl`` prove the new function, and timing, hold, slew and the routing checks
+run on the patched layout as on any other.
+
+The views change with every ECO, even where the ports' timing does not, so
+the chip takes the new abstract and timing models and times the block again.
+The clock latencies, the port budgets and the supply straps stay as the base
+had them.
+
+A change the spares cannot carry
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A change that needs more cells than the spares within reach, a wider
+register than the spare flops near it allow, or a path that the spares'
+wire does not close, needs a new placement. Every mask then changes, and on
+this machine the flow from synthesis to the final database takes about four
+and a quarter hours at 8 threads (the release 1.3 build, with 2 hours 14
+minutes of detailed routing and 77 minutes of routed ECO). The clock tree, the
+hold repair and the balance rounds are rebuilt, and the clock latencies, the
+port slack and the timing views change, so the chip must take the new views
+and time the block again.
 
 Sending records
 ---------------

@@ -962,8 +962,8 @@ zero force for every atom. From release 1.3.1 the block refuses such a start
 and sets the error bit ``no_cutoff`` (bit 5 of ``ERRORS``), as :doc:`interface`
 describes under Refused accesses.
 
-The change is made as a metal-only ECO. The patched RTL will be synthesized
-again and mapped onto spare cells of the release 1.3 final database (see Spare cells),
+The change is made as a metal-only ECO. The patched RTL is synthesized again
+and mapped onto spare cells of the release 1.3 final database (see Spare cells),
 so the logic change is kept small. In ``config_registers`` a comparison
 of ``cutoff`` with zero gives one more refusal term, which is ORed into the
 refusal and sets the new bit, and ``errors`` grows from five bits to six. No
@@ -1000,6 +1000,20 @@ and the ECO has a sign-off configuration of its own,
        into ``build/eco/plaice_ie/synth.v``, the ``files.synth`` of the ECO
        configuration, and skips the run while the patched sources and the
        script hash as before
+   * - ``make eco-layout``
+     - writes the patch onto the spare cells of ``build/plaice_ie/6_final.odb``
+       (building the base first if it is missing), fails if a cell was added,
+       removed, moved or resized, drops the wires of every net whose pins
+       changed and routes them with the routed ECO's rounds, then runs the
+       final stage, the GDS and the views into ``build/eco/``
+   * - ``make eco-report``
+     - the spares used, the changed nets and their wire by layer, the
+       slack of the paths through every used spare at SS, TT and FF, and the
+       picture of the patch, in ``build/eco/report/``
+   * - ``make eco-views-refresh``
+     - copies the patched layout's abstract and timing models into
+       ``eco/no_cutoff/views/``, which the ECO configuration's ``rebuilt``
+       check compares with the built ones
 
 The reference model treats a step whose cutoff is 0 as a refused start. It
 returns no force word and an ``ERRORS`` value of 0x20 for that step, and the
@@ -1041,9 +1055,19 @@ an AND of their ``QN`` pins), and ``n`` marks a refused start.
 ``reset`` is the synchronized reset, high when released, ``is_errors`` the
 decode of address 2 from the 12 ``command_address`` flops, and ``decoding``
 and ``kernel_data`` two of the access state flops. Mapped onto the spare
-cells, this takes about 30 gates and the spare flop, from the groups around
-the configuration registers. The patch has not been built, and it stands to
-be proved by sign-off's equivalence check against the resynthesized netlist.
+cells, this takes 31 gates and the spare flop, from ten groups around the
+configuration registers (``eco/no_cutoff/eco.tcl``). Sign-off's equivalence
+check against the resynthesized netlist is the proof of the patch.
+
+Each gate takes the free spare of its kind nearest the drivers of its inputs,
+except the six gates that join an existing register path. The data of
+``step_active`` and ``done`` comes from ``force_ready``, which already arrives
+late in the cycle, so these gates (and those of ``step_start``,
+``response_refused`` and ``response_data[5]``) take first the free spare
+nearest the midpoint between their register and its old data driver. With
+every gate placed by its inputs alone, the worst path through the patch read
++10.7 ps at SS on a trial database, and +76.5 ps with this choice (design
+review DR-37).
 
 Reproducible synthesis
 ~~~~~~~~~~~~~~~~~~~~~~

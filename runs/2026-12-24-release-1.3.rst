@@ -184,10 +184,122 @@ Other figures of the sign-off run: 67,953 placed cells, cell area 9,553 um2,
 wire length 378,379 um, power 77.07 mW with the RAMs' estimate, IR drop 0.74%,
 port skew 25.1 ps, 0 router and 0 DRC violations.
 
-The insertion delay rose from 269.2 ps (release 1.2) to 281.1 ps. Its cause
-was not analysed in this session; the spare flops' leaf moves and the 735
-fixed cells that the tree and the balance rounds route around are the first
-suspects.
+Clock breakdown
+---------------
+
+``make clock-breakdown`` on the final database of the build, the SS session
+for the tree and the arrivals and the FF session for the hold buffers, with
+the power by role from the sign-off run's table::
+
+    1. Clock network cells of clk by role
+      tree          858  BUFx12f_ASAP7_75t_L 489, BUFx4_ASAP7_75t_L 73, BUFx8_ASAP7_75t_L 296
+      gate          105  ICGx1_ASAP7_75t_L 23, ICGx2_ASAP7_75t_L 58, ICGx3_ASAP7_75t_L 5, ICGx4_ASAP7_75t_L 1, ICGx6p67DC_ASAP7_75t_L 1, ICGx8DC_ASAP7_75t_L 17
+      gate_delay     12  BUFx2_ASAP7_75t_L 10, BUFx4_ASAP7_75t_L 2
+      balance       303  BUFx2_ASAP7_75t_L 235, BUFx4_ASAP7_75t_L 51, BUFx8_ASAP7_75t_L 17
+      ram_driver     10  BUFx8_ASAP7_75t_L 10
+      ram_delay       4  BUFx4_ASAP7_75t_L 4
+      slew            1  BUFx12f_ASAP7_75t_L 1
+
+    3. Register clock arrivals at SS (ps, midway between early and late)
+      all registers   10112  min  256.1  median  282.1  max  304.6  mean  281.1  skew 48.5
+      gated            9144  min  256.1  median  282.2  max  304.6  mean  281.3
+      free-running      968  min  264.1  median  280.5  max  290.0  mean  279.7
+
+    4. Clock gates of clk (105 with registers)
+      arrival at CLK    105  min  179.7  median  198.5  max  211.2  mean  195.7
+      CLK to GCLK       105  min   15.8  median   24.5  max   33.8  mean   24.5
+      GCLK to regs      105  min   49.0  median   60.4  max   72.4  mean   60.7
+
+    8. Hold buffers: 1904 in 1302 chains, by the endpoint with the least hold slack below each chain
+      RAM input              668
+      register data         1107
+        from an input port                 600
+        gate to other gate                 480
+      scan input             129
+
+    9. Power by role (mW)
+      clock balance             0.94
+      clock gate                0.19
+      clock tree                2.90
+      hold buffer               0.13
+      other logic               9.65
+      register                  6.95
+      spare flop                0.09
+      spare gate                0.00
+      total less RAMs          21.07
+
+Insertion delay
+---------------
+
+The insertion delay rose from 269.2 ps (release 1.2) to 281.1 ps. To find
+where, the tree stage of release 1.2 (1aa6cc9) was built again up to global
+routing at 4 threads, since no release 1.2 database was kept. Its placement
+has the sha256 of the release 1.1 placement (``e3fd77f6ce20``). The two trees
+were compared on their global-route databases with ``make clock-breakdown``'s
+script at SS. The trial tree stages and the scripts that read the builder's
+logs are not in the repository.
+
+The spare flops take the ``clk`` root at placement, so the tree builder counts
+them as sinks. Spread on the 26 um grid over the whole core, corners
+included, they widen the region that the H-tree covers, and the builder adds a
+level of two ``BUFx12f`` at the first branch (``clkbuf_1_0_0_clk`` and
+``clkbuf_1_1_0_clk``), which every register of ``clk`` passes through. From
+the builder's log of each tree stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` in the tree builder
+     - Release 1.2 (rebuilt)
+     - Release 1.3 build
+   * - sinks, and sinks after clustering
+     - 1,024 and 57
+     - 1,073 and 70
+   * - sink region (um)
+     - 89.3 x 78.8
+     - 115.5 x 109.0
+   * - buffers from the port to a gate's clock pin
+     - 4
+     - 5
+
+.. list-table:: Mean arrival at SS on the global-route databases (ps)
+   :header-rows: 1
+
+   * - Point
+     - Release 1.2 (rebuilt)
+     - Release 1.3 build
+   * - third tree level's outputs
+     - 154.2
+     - 174.3
+   * - clock gates' clock pins, by register
+     - 218.4
+     - 232.0
+   * - clock gate, clock to gated clock
+     - 27.1
+     - 26.1
+   * - trees below the gates
+     - 64.7
+     - 65.2
+   * - registers
+     - 311.1
+     - 323.8
+
+The gates gain 13.6 ps of the 20.1 ps at the third level, because the tree
+stage of release 1.2 put 15 delay buffers in front of early gates and that of
+release 1.3 only two. The routed ECO then moves the mean by about +2.5 ps in
+both builds. The spare flops' own arrivals (277.9 ps on average) and the
+balance chains of the free-running leaves do not raise the mean.
+
+With only the spare flops' clock pins taken off ``clk`` on the release 1.3
+placement, the tree stage built four levels again (57 clusters, 79.7 x
+78.8 um), and the mean register arrival at global routing was 300.3 ps, 10.8
+ps below the rebuilt release 1.2. Hung afterwards on the nearest leaf, the
+spare flops lay up to 94.7 um from their leaf driver (design review DR-35),
+reached 371.1 ps, and needed five slew splits. That trial was not routed. A
+tree stage that builds the H-tree without the spare flops and gives them
+drivers of their own near their groups, as the RAMs have, and leaves them out
+of the end of the balance window, is the next step. It changes the base, so
+it was not taken into release 1.3.
 
 Not run or not checked
 ----------------------

@@ -388,3 +388,13 @@ the standard-cell area without taps, fill and macros.
      - 
      - 
      - 
+   * - :doc:`2026-12-24-no-cutoff-eco` (release 1.3.1 patch, ECO trial on the release 1.3 build)
+     - 2a0e398, sign-off at d5f8170 with the eco views
+     - whole sign-off run with ``--record``
+     - 67,953
+     - +26.9
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 9,553

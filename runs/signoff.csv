@@ -13,3 +13,17 @@ plaice_ie,setup_slack_ns,0.030498
 plaice_ie,synth_cells,65019
 plaice_ie,timed_endpoints,42480
 plaice_ie,wire_length_um,379198
+plaice_ie_eco,bench_sweep_cycles,19144
+plaice_ie_eco,cell_area_um2,9553.24
+plaice_ie_eco,core_area_um2,27500.7
+plaice_ie_eco,die_area_um2,28952.1
+plaice_ie_eco,excepted_endpoints,272
+plaice_ie_eco,exceptions,9
+plaice_ie_eco,hold_slack_ns,0.005887
+plaice_ie_eco,max_delays_ns,4.94118
+plaice_ie_eco,period_ns,0.941176
+plaice_ie_eco,power_mw,77.074
+plaice_ie_eco,setup_slack_ns,0.026897
+plaice_ie_eco,synth_cells,64590
+plaice_ie_eco,timed_endpoints,42580
+plaice_ie_eco,wire_length_um,380738
