@@ -335,8 +335,10 @@ bench run in which they fire.
        session of their own (``flow/mirror.tcl``) and copy the orientations
        back.
      - three runs of the tree stage from one placement of 818a88e (two extra
-       runs and the build's own), all with sha256 ``60e9dd895d76``; run record
-       "Spare cells and a repeatable base"
+       runs and the build's own), all with sha256 ``60e9dd895d76``, and two
+       ``make signoff`` runs of release 1.3 from empty folders (28d66f3 and
+       d5f8170) with equal databases at every stage, the final one
+       ``3d98766515f7``; run record "Spare cells and a repeatable base"
    * - DR-34
      - The specification's clock and hold-buffer breakdowns came from the
        release 1.1 build while the README reported release 1.2.

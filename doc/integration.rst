@@ -37,9 +37,9 @@ changed with them. Three runs on it are quoted, and each table names its own:
        worst path from or to each group of ports
 
 Figures that rest on the RAMs' typical-only Liberty view are marked as
-estimates. No sign-off run has yet run with the release 1.3 views committed,
-and the mean ``clk`` arrival at SS misses the block's own bound of 272.0 ps, so
-release 1.3 is not signed off.
+estimates. A second ``make signoff`` from an empty folder at d5f8170, the
+release 1.3 commit, made the same final database and gave SIGNOFF PASS with the
+committed views.
 
 Views
 -----
@@ -57,12 +57,11 @@ cell mirroring followed the history of the session. From release 1.3 the
 placement and tree stages mirror the cells in a session that has only read the
 database. The release 1.3 build's ``3_place.odb``, ``4_cts.odb`` and
 ``5_1_grt.odb`` are byte-equal to those of earlier builds of the same flow
-(sha256 ``ac63ab14f61b``, ``d40a0e5b2541`` and ``d11931ba8098``). A second
-whole build from an empty folder had not finished when these notes were
-written, so it is not shown that detailed routing, the routed ECO and the
-final stage repeat, nor that a rebuild gives the committed views. A build on
-another machine was not tried and may give models that differ from the
-committed ones.
+(sha256 ``ac63ab14f61b``, ``d40a0e5b2541`` and ``d11931ba8098``), and a
+second ``make signoff`` from an empty folder at d5f8170 gave the same
+databases at every stage, the final one included, and views equal to the
+committed ones. A build on another machine was not tried and may give models
+that differ from the committed ones.
 
 .. list-table::
    :header-rows: 1

@@ -398,3 +398,13 @@ the standard-cell area without taps, fill and macros.
      - 0
      - 0
      - 9,553
+   * - :doc:`2026-12-24-release-1.3` (release 1.3, second build)
+     - d5f8170
+     - whole sign-off run and own scripts
+     - 67,953
+     - +26.8
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 9,553

@@ -1,18 +1,18 @@
 name,figure,value
 plaice_ie,bench_sweep_cycles,19144
-plaice_ie,cell_area_um2,9473.37
+plaice_ie,cell_area_um2,9553.24
 plaice_ie,core_area_um2,27500.7
 plaice_ie,die_area_um2,28952.1
 plaice_ie,excepted_endpoints,272
 plaice_ie,exceptions,9
-plaice_ie,hold_slack_ns,0.006165
+plaice_ie,hold_slack_ns,0.006034
 plaice_ie,max_delays_ns,4.94118
 plaice_ie,period_ns,0.941176
-plaice_ie,power_mw,76.9074
-plaice_ie,setup_slack_ns,0.030498
+plaice_ie,power_mw,77.07
+plaice_ie,setup_slack_ns,0.026758
 plaice_ie,synth_cells,65019
-plaice_ie,timed_endpoints,42480
-plaice_ie,wire_length_um,379198
+plaice_ie,timed_endpoints,42578
+plaice_ie,wire_length_um,378379
 plaice_ie_eco,bench_sweep_cycles,19144
 plaice_ie_eco,cell_area_um2,9553.24
 plaice_ie_eco,core_area_um2,27500.7

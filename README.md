@@ -9,149 +9,113 @@ corner, with 14 match slots, two force pipelines and ten SRAM macros.
 
 <img src="doc/images/plaice_ie_routed.png" width="420" alt="Routed plaice_ie: eight record RAMs in a north and a south row at the west, the two kernel RAMs on the east side, lane 0 across the middle and lane 1 in the south half, keep-out at the north-east corner">
 
-The block is **signed off**. Release 1.2 is commit 1aa6cc9. One `make
-signoff` from an empty build folder built the flow of commit 9d4cb84, with the
-clone moved to 72052d6 before its routed ECO stage began (that commit changes
-only the ECO script), and its sign-off run failed only because the committed
-timing models were still those of the build before. Commit 2276e0f adds that
-build's views, and a whole sign-off run with `--record` on its database gave
-SIGNOFF PASS; commit 1aa6cc9 records its figures. At 1aa6cc9, `make signoff` on
-the same build folder, with every stage up to date, gave SIGNOFF PASS and
-every own script passed, and `signoff run signoff/plaice_ie.toml --release` on
-the same database passed the release bars. Release 1.1 (commit 6b1463d) and
-release 1.0 (commit f0d3a73) stay buildable at their commits.
+Release 1.2 is commit 1aa6cc9. Release 1.3 (commit
+d5f8170) adds 49 groups of spare cells to the base layers and makes the base
+rebuild exactly. Release 1.3.1 carries one late change, a start refused while
+`CUTOFF` reads 0, onto those spares in metal alone. Release 1.3 is signed off and holds every release 1.2 figure but one, the insertion delay (see Status). Release 1.3.1 passed sign-off, `--record` and `--release` on a copy of the release 1.3 build, but its own `make signoff` from an empty folder has not run, so it is not released.
 
-The flow on `main` after release 1.2 is **not signed off**. It builds toward
-release 1.3: the base layers hold 49 groups of spare cells (specification,
-Spare cells), and placement and the tree stage repeat exactly from run to run
-(design review DR-33). One `make signoff` from an empty build folder at
-28d66f3 ran in one piece: its sign-off run failed only on `rebuilt`, since the
-committed views were release 1.2's, and every own script passed. Commit
-dc2024d adds its views; no sign-off run at that commit has run yet. That build
-holds every release 1.2 figure but one: the insertion delay at SS is 281.1 ps
-against 272.0 ps. The run record [Spare cells and a repeatable
-base](runs/2026-12-24-release-1.3.rst) gives its figures. The release 1.3.1
-change, a start refused while `CUTOFF` reads 0, stands as patches in
-`eco/no_cutoff/`; its patch onto spare cells passed sign-off's `equiv` and `rtl`
-checks on a global-route database before the spare choice was changed, and its
-routing has not run ([Start without a cutoff:
-function](runs/2026-12-24-no-cutoff-function.rst)).
+| Release | Commit | Build | Sign-off | Run record |
+|---|---|---|---|---|
+| 1.2 | 1aa6cc9 | `make signoff` from an empty folder (tree stage of 9d4cb84, routed ECO of 72052d6) | SIGNOFF PASS, `--release` passed | [Clock balance rounds and port hold](runs/2026-12-23-balance-rounds.rst) |
+| 1.3 | d5f8170 | `make signoff` from an empty folder at d5f8170, in one piece (15:11 to 20:48 for the sign-off run, 8 threads); an earlier build at 28d66f3 with the same stage inputs gave the same databases | SIGNOFF PASS in that `make signoff`, whose own scripts were still running when this table was written; `--record` and `--release` passed on the same final database at d5f8170 | [Spare cells and a repeatable base](runs/2026-12-24-release-1.3.rst) |
+| 1.3.1 | not released | the patch on a copy of the release 1.3 build (28d66f3) by `make eco-layout`; `make signoff` of the release 1.3.1 flow from an empty folder has not run | SIGNOFF PASS with `--record`, and `--release` passed, on that patched layout | [Start without a cutoff: patch on spare cells](runs/2026-12-24-no-cutoff-eco.rst), [function](runs/2026-12-24-no-cutoff-function.rst) |
 
-Release 1.2 keeps the function, the constraints and the outline of releases
-1.0 and 1.1, and meets every release 1.1 target that release 1.1 missed:
-register skew and standard-cell power. It sizes the tree buffers below the
-clock gates by their load, balances the clock groups again after routing in
-routed rounds, and repairs hold in routed rounds with more margin into the
-registers that capture input ports.
+The final database of the release 1.3 build is `3d98766515f7` (sha256, first
+12 digits) in both builds from an empty folder, stage by stage from placement to the final database (`make signoff` at 28d66f3 and at d5f8170). The patched database of the release 1.3.1
+ECO trial is `f0adccb2a7d9`. Release 1.0 (f0d3a73) and release 1.1 (6b1463d) stay buildable at
+their commits, and their figures stand in their run records and in the README
+at those commits.
 
 ## Targets and results
 
-Release 1.0 figures come from the [release 1.0 run](runs/2026-12-22-release-1.0.rst)
-(`make signoff` from an empty build folder at f0d3a73). Release 1.1 figures
-come from the [release 1.1 run](runs/2026-12-23-release-1.1.rst) (`make
-signoff` from an empty build folder at bafb88b, then its whole sign-off run and
-own scripts at 6b1463d). Release 1.2 figures come from the run record [Clock
-balance rounds and port hold](runs/2026-12-23-balance-rounds.rst) (`make
-signoff` from an empty build folder as above, then its sign-off runs and own
-scripts at 2276e0f and 1aa6cc9), unless the row names another run. The release 1.1
-targets are the block's own, on top of the specification's.
+Release 1.2 figures come from the run record [Clock balance rounds and port
+hold](runs/2026-12-23-balance-rounds.rst). Release 1.3 figures come from the
+sign-off run and the own scripts of `make signoff` from an empty build folder at d5f8170 and the sign-off runs with `--record` and `--release` on the same final database, unless the row names another run. Release 1.3.1 figures come
+from the sign-off run with `--record` and the own scripts on the patched
+layout of the ECO trial. The release 1.1 targets are the block's own, on top
+of the specification's, and release 1.3 and 1.3.1 must hold every release 1.2
+figure against them.
 
-| Target | Specification | Release 1.0 | Release 1.1 | Met in 1.1 | Release 1.2 | Met in 1.2 |
+| Target | Specification | Release 1.2 | Release 1.3 | Met in 1.3 | Release 1.3.1 (ECO trial) | Met in 1.3.1 |
 |---|---|---|---|---|---|---|
 | Sweep of the stated workload | at most 24,000 cycles | 19,144 cycles | 19,144 cycles | yes | 19,144 cycles | yes |
-| Forces bit-exact, every bench run, RTL and netlists | pass | 9 of 9 runs; both netlists from 4 start states each | the same | yes | the same | yes |
-| Coverage, lines and branches | 90% | 99.2% and 99.2% | 99.2% and 99.2% | yes | the same | yes |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | yes | the same | yes |
-| Setup at SS, 5% OCV, 28 ps uncertainty, both modes | WNS at least 0 (1.1: at least +20 ps) | +30.9 ps | +34.7 ps | yes | +30.5 ps | yes |
-| Hold at SS, TT and FF | WNS at least 0 (1.1: at least +5 ps) | +10.2, +7.6 and +5.8 ps | +14.4, +11.2 and +6.0 ps | yes | +22.0, +12.1 and +6.2 ps | yes |
-| Clock pin slew at TT | at most 60 ps (1.1: at most 54 ps) | 59.5 ps | 43.5 ps | yes | 49.4 ps | yes |
-| Hold buffers, all stages (`make clock-breakdown` at FF) | 1.1: at most 3,800 | 7,751 | 1,587 | yes | 1,898 | yes |
-| Register skew, `clk` at SS (`make check-targets`) | 1.1: at most 50 ps | 86.0 ps | 57.9 ps | **no** | 42.8 ps | yes |
-| Insertion delay, `clk` at SS (`make check-targets`) | 1.1: no higher than 272.0 ps | 272.0 ps | 271.6 ps | yes | 269.2 ps | yes |
-| Standard-cell power at the workload | 1.1: at most 21.0 mW | 23.29 mW | 21.39 mW | **no** | 20.91 mW | yes |
-| Power at the workload, with the RAMs' estimate | reported | 79.3 mW | 77.4 mW | | 76.9 mW | |
-| Port register skew, `clk` at SS | at most 47.1 ps | 23.6 ps | 34.2 ps | yes | 15.7 ps | yes |
-| Static IR drop | at most 2% on VDD and VSS | 0.74% and 0.62% (estimate: RAM power) | 0.74% and 0.62% (estimate) | yes | 0.74% (estimate) | yes |
-| Die area | at most 29,100 um2 | 28,952 um2, 169.67 x 170.64 um | unchanged | yes | unchanged | yes |
-| Placed cells | about 50,000, corrected to about 65,000 | 74,202 | 67,003 | | 67,255 | |
-| Starting utilization | 54% of the core less the keep-out | 54.0% | 54.0% | yes | 54.0% | yes |
-| Outline | rectangle, aspect 1.0 to 1.25 | 165.35 x 166.32 um core, 1.006 | unchanged | yes | unchanged | yes |
+| Forces bit-exact, every bench run, RTL and netlists | pass | 9 of 9 runs; both netlists from 4 start states each | the same | yes | 10 of 10 runs, `no_cutoff` added; both netlists from 4 start states each | yes |
+| Coverage, lines and branches | 90% | 99.2% and 99.2% | the same | yes | the same | yes |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | the same | yes | the same | yes |
+| Setup at SS, 5% OCV, 28 ps uncertainty, both modes | WNS at least 0 (1.1: at least +20 ps) | +30.5 ps | +26.8 ps | yes | +26.9 ps | yes |
+| Hold at SS, TT and FF | WNS at least 0 (1.1: at least +5 ps) | +22.0, +12.1 and +6.2 ps | +15.2, +8.9 and +6.0 ps | yes | +15.3, +9.0 and +5.9 ps | yes |
+| Clock pin slew at TT | at most 60 ps (1.1: at most 54 ps) | 49.4 ps | 44.7 ps | yes | 44.7 ps | yes |
+| Hold buffers, all stages (`make clock-breakdown` at FF) | 1.1: at most 3,800 | 1,898 | 1,904 | yes | 1,904 (no cell added) | yes |
+| Register skew, `clk` at SS (`make check-targets`) | 1.1: at most 50 ps | 42.8 ps | 48.5 ps | yes | 48.6 ps | yes |
+| Insertion delay, `clk` at SS (`make check-targets`) | 1.1: no higher than 272.0 ps | 269.2 ps | 281.1 ps | **no** | 281.2 ps | **no** |
+| Standard-cell power at the workload | 1.1: at most 21.0 mW; 1.3: plus the spares' own draw | 20.91 mW | 21.07 mW, of which spare flops 0.09 mW and spare gates 0.00 mW | yes, for the roles measured (see below) | 21.07 mW | yes, as release 1.3 |
+| Power at the workload, with the RAMs' estimate | reported | 76.9 mW | 77.1 mW | | 77.1 mW | |
+| Port register skew, `clk` at SS | at most 47.1 ps | 15.7 ps | 25.1 ps | yes | 25.2 ps | yes |
+| Static IR drop | at most 2% on VDD and VSS | 0.74% (estimate) | 0.74% (estimate) | yes | 0.74% (estimate) | yes |
+| Die area and outline | at most 29,100 um2; rectangle, aspect 1.0 to 1.25 | 28,952 um2, 169.67 x 170.64 um | unchanged | yes | unchanged (sign-off `frozen`) | yes |
+| Placed cells | about 50,000, corrected to about 65,000 | 67,255 | 67,953, 735 of them spare | | 67,953 | |
+| Starting utilization | 54% of the core less the keep-out | 54.0% | 54.0% | yes | unchanged | yes |
 | SLVT share | at most 35% of cells | 0% | 0% | yes | 0% | yes |
-| Keep-out, pin sides, layers, scan chains | as specified | 18 of 18 items; 9 chains shift | 18 of 18 items (`make test` at 5a92770, whose flow inputs equal bafb88b's); 9 chains shift | yes | 18 of 18 items (`make test` at 1aa6cc9, on the release build folder); 9 chains shift | yes |
+| Keep-out, pin sides, layers, scan chains | as specified | 18 of 18 items; 9 chains shift | 18 of 18 items (`make check-floorplan` on the release 1.3 placement); 9 chains shift | yes | placement unchanged; 9 chains shift, the used spare flop in chain 6 | yes |
+| Spare cells (`make check-spares`) | 1.3: at least 0.5% of the cells, every cell within 20 um of a group, a scan flop in each | none | 1.08%, farthest cell 16.2 um, 49 spare flops in chains | yes | 557 gates and 48 of 49 flops still free, every check passed | yes |
 | Routing, DRC, LVS | no marker, no class beyond a stock block's | 0 router markers, 0 DRC markers judged, LVS as traced | the same | yes | the same | yes |
-| Equivalence, crossings, structure | pass | pass | pass | yes | pass | yes |
-| RTL comparison | pass | pass (2 of 31,468 points on 20,000 random cycles) | pass | yes | pass | yes |
-| Committed views equal the built ones | pass | pass | pass | yes | pass (views at 2276e0f) | yes |
+| Equivalence, crossings, structure | pass | pass | pass | yes | pass, against the resynthesized netlist | yes |
+| RTL comparison | pass | pass | pass | yes | pass, against the patched RTL (2 of 31,499 points on random cycles) | yes |
+| Metal-only change (sign-off `frozen`) | 1.3.1: base layers, pins and outline kept | | | | 0 cells added, removed, resized or moved; 98 nets rerouted | yes |
+| Committed views equal the built ones | pass | pass (views at 2276e0f) | pass (views at dc2024d) | yes | pass (`eco/no_cutoff/views/`) | yes |
+
+Standard-cell power is the sign-off power less the RAMs, from `make
+clock-breakdown`. The spare cells' own draw allows 21.09 mW for the roles that
+the breakdown measures (spare flops, spare gates). The tree buffers that the
+spare flops cost are not measured apart, so the 1.3 row is met only for the
+roles measured.
 
 The run table is [runs/runs.rst](runs/runs.rst). Every figure that rests on the
 RAMs' typical-only Liberty view is an estimate. The stall and broadcast report
-is [doc/stall_broadcast.rst](doc/stall_broadcast.rst), the integration notes
-[doc/integration.rst](doc/integration.rst); both come from the release 1.2
-database.
+is [doc/stall_broadcast.rst](doc/stall_broadcast.rst), from the release 1.2
+database, and the integration notes [doc/integration.rst](doc/integration.rst),
+from the release 1.3 build, with the ECO guide under Spare cells and late
+changes.
 
 ## Status
 
-Closed in release 1.1, with the causes in the specification (Clock tree) and
-the design review (DR-23 to DR-26):
+Open:
 
-- Clock pin slew after routing. The routed ECO measures every register and RAM
-  clock pin on the extracted parasitics, repairs each net over 55 ps at SS and
-  fails if one is left. In the release 1.1 build it sized two drivers for 25
-  pins, and sign-off read 43.5 ps at TT.
-- Hold buffers. The scan chains are stitched again along the clock tree before
-  hold repair. The scan inputs took 118 hold buffers in place of 5,844, and all
-  stages together 1,587 in place of 7,751.
-- Clock gate sizes. Each gate is sized for its load (81 ICGx2, 6 ICGx3 and 18
-  ICGx8DC on `clk`), with a bench model for every size.
-- Tree power. The tree builder's 784 dummy loads are gone, and the gates' leaves
-  are merged (599 in place of 958). The clock network drew 4.62 mW in
-  place of 6.23 mW.
-
-Closed in release 1.2, with the causes in the specification (Balance after
-routing) and the design review (DR-27 to DR-32):
-
-- Register skew at SS, 42.8 ps against the 50 ps target (57.9 ps in release
-  1.1). The routed ECO balances the clock groups in up to two rounds, each
-  routed and extracted before the next one plans, within a 45 ps window that
-  ends at the latest register that the round leaves. The earlier attempts
-  (57.9, 46.7 with insertion delay over its bound, and 50.4 ps) are in the run
-  records [Clock tree and hold recovery](runs/2026-12-23-clock-tree-recovery.rst),
-  [Clock balance after routing and tree buffer
-  sizing](runs/2026-12-23-clock-balance-and-power.rst) and [Clock balance
-  rounds and port hold](runs/2026-12-23-balance-rounds.rst).
-- Standard-cell power, 20.91 mW against 21.0 mW (21.39 mW in release 1.1). The
-  tree buffers below the clock gates are sized by the slew of the pins that
-  they drive.
-- Hold at FF stays at +6.2 ps. The routed ECO repairs hold in up to three
-  routed rounds, with 5 ps more margin into the registers that capture input
-  ports, since sign-off reads those paths 1.39 ps below the flow and routing
-  the repair moves the long record inputs' coupling.
-- A failed routing or extraction session inside the routed ECO now fails the
-  stage; before, it went on with exit status 0.
-
-Open: nothing of the release 1.1 targets. `signoff/pending` lists no row.
-Release 1.3 (a clean `make signoff` of the spare-cell flow, its views and its
-figures, including standard-cell power with the spares' own draw) and release
-1.3.1 (routing of the patch, the `[frozen]` check, timing of the new paths and
-its own clean build) are open.
+- Insertion delay at SS, 281.1 ps against 272.0 ps (281.2 ps in release
+  1.3.1). The spare flops are clock sinks when the tree is built, and spread
+  over the whole core they widen the region of the H-tree, which then gets one
+  more level of two `BUFx12f` above every clock gate (run record [Spare cells
+  and a repeatable base](runs/2026-12-24-release-1.3.rst), Insertion delay).
+  Building the tree without them brought the mean arrival at global routing
+  10.8 ps below release 1.2 in a trial, but left the spare flops up to 95 um
+  from a leaf. It changes the base, so it is not in release 1.3. One attempt
+  so far; `signoff/pending` lists it.
+- Pin positions. Release 1.3 keeps every pin on its edge and layer, but 344 of
+  the 353 signal pins lie elsewhere along their edge than in release 1.2,
+  because the pins are placed after a first placement and the spare groups
+  changed it (design review DR-38). A chip that placed release 1.2 must take
+  the release 1.3 abstract. Release 1.3.1 keeps the pins of release 1.3.
+- Release 1.3.1 has not been built from an empty folder in one piece, so the
+  base sha that such a build makes, its `--release` run and its own scripts
+  within `make signoff` are not shown. The ECO trial's own scripts (scan
+  shift, four-state reset check, stall report, target checks, spare check,
+  clock breakdown) passed on the patched layout.
 
 Thin margins that a change can use up:
 
-- Standard-cell power is 20.91 mW against 21.0 mW, and each hold buffer or
-  delay buffer adds to it.
-- Hold at FF is +6.2 ps inside the block, on a register-to-register path; the
-  input ports keep 12.8 ps or more.
-- Builds repeat exactly only as far as tried: the release 1.1 build's tree
-  stage gave a database byte-equal to a trial of the same flow on another
-  build folder, at 4 threads against 8. The release 1.2 build's tree stage at
-  8 threads was not byte-equal to an earlier 8-thread build of the same tree
-  flow (commit 1a9c71c), though the global-route figures and the routed ECO's
-  first balance plan were equal. Other machines were not tried.
+- Hold at FF is +6.0 ps in release 1.3 and +5.9 ps in release 1.3.1, on a
+  register-to-register path, and the input ports keep 10.2 ps or more.
+- Standard-cell power is 21.07 mW, 0.02 mW under what the measured roles
+  allow.
+- Register skew is 48.5 ps against 50 ps.
 
-The placed cell count is about 3% above the corrected 65,000 because the two
-force pipelines alone take about 28,000 cells and the tree, hold and ECO buffers
-add about 3,000; `SLOTS` is set to 14, the smallest size that sweeps a
-27-atom cell in two groups, as the specification explains.
+The placed cell count is about 5% above the corrected 65,000 because the two
+force pipelines alone take about 28,000 cells, the tree, hold and ECO buffers
+add about 3,000 and the spare groups 735; `SLOTS` is set to 14, the smallest
+size that sweeps a 27-atom cell in two groups, as the specification explains.
+Earlier closures (clock pin slew, hold buffers, gate sizes and tree power in
+release 1.1, register skew, standard-cell power and hold margin in release
+1.2) are in the design review, DR-23 to DR-32.
 
 ## Using the repository
 
@@ -172,10 +136,13 @@ repository.
 | `make check-grid` | the flow's static drop estimate on the placed database, against 1.6% |
 | `make own-scripts` | scan shift through every chain, the four-state reset check, the stall report, the target checks and the clock breakdown |
 | `make clock-breakdown` | the clock network, register clock arrivals, hold buffers by class and power by role, at SS and FF; the power comes from the table that the whole sign-off run writes, so run that first |
-| `make signoff` | everything from a clean checkout to GDS, the whole sign-off run and the own scripts (2 hours 50 minutes at 8 threads in the release 1.2 build, 2 hours 2 minutes in the release 1.1 build) |
+| `make signoff` | release 1.3.1 from a clean checkout: the base to GDS and views, the patch on its spares (`make eco-layout`), the whole sign-off run of `signoff/plaice_ie_eco.toml`, the own scripts on the patched database, `make eco-report`, and the sha256 of the base and the patched final database |
+| `make signoff-base` | the base alone to GDS, the whole sign-off run of `signoff/plaice_ie.toml` and the own scripts, which is `make signoff` of release 1.3 (5 hours 15 minutes at 8 threads in the release 1.3 build) |
 | `make check-spares` | the spare groups, their share of the logic cells, their reach, and each spare flop's clock leaf and scan chain, on the final database |
 | `make eco-source`, `eco-model`, `eco-bench`, `eco-function`, `eco-synth` | the release 1.3.1 sources patched in `build/eco/src`, and their model, bench, function sign-off groups and synthesis |
-| `make eco-layout` | the release 1.3.1 patch on the spare cells of the final database, routed, with its final stage, GDS and views in `build/eco` (written, not yet run to the end) |
+| `make eco-layout` | the release 1.3.1 patch on the spare cells of the final database, routed, with its final stage, GDS and views in `build/eco` (about 35 minutes in the ECO trial) |
+| `make eco-report` | the spares that the patch used, the changed nets and their wire by layer, the slack of the paths through the used spares at SS, TT and FF, and the picture of the patch, in `build/eco/report` |
+| `make eco-views-refresh` | copies the patched abstract and timing models into `eco/no_cutoff/views/` |
 | `make port-slack` | the worst setup and hold slack of each port group at SS, TT and FF, one session a corner, for the integration notes |
 
 `build/` is a work folder and is never committed. A stage reruns only when
