@@ -306,7 +306,7 @@ Release 1.3 sign-off
 
 A second ``make signoff`` from an empty build folder ran at d5f8170, the
 release commit, which holds the first build's views and the same stage inputs
-as 28d66f3. It ran in one piece at 8 threads from 15:11 to 20:48 for the sign-off run, with
+as 28d66f3. It ran in one piece at 8 threads from 15:11 to 21:12, with
 the release 1.3.1 ECO trial and other runs sharing the machine, so detailed
 routing took 164 minutes in place of 134. Every stage database equals the
 first build's: ``3_place.odb`` ``ac63ab14f61b``, ``4_cts.odb``
@@ -317,7 +317,8 @@ sign-off run of that ``make signoff`` ended::
 
     SIGNOFF PASS plaice_ie: 30 passed; not applicable: frozen, antenna, levels, faults
 
-and its own scripts were still running when this record was written. ``signoff run signoff/plaice_ie.toml --record`` at d5f8170 on the
+and every own script passed (scan-shift, xcheck, stall-report, check-targets,
+check-spares, clock-breakdown). ``signoff run signoff/plaice_ie.toml --record`` at d5f8170 on the
 first build's final database, which is the same file, wrote the figures to
 ``runs/signoff.csv`` and gave SIGNOFF PASS (29 passed), and ``--release`` on
 it then passed too. The figures are those of the table above.

@@ -17,7 +17,7 @@ rebuild exactly. Release 1.3.1 carries one late change, a start refused while
 | Release | Commit | Build | Sign-off | Run record |
 |---|---|---|---|---|
 | 1.2 | 1aa6cc9 | `make signoff` from an empty folder (tree stage of 9d4cb84, routed ECO of 72052d6) | SIGNOFF PASS, `--release` passed | [Clock balance rounds and port hold](runs/2026-12-23-balance-rounds.rst) |
-| 1.3 | d5f8170 | `make signoff` from an empty folder at d5f8170, in one piece (15:11 to 20:48 for the sign-off run, 8 threads); an earlier build at 28d66f3 with the same stage inputs gave the same databases | SIGNOFF PASS in that `make signoff`, whose own scripts were still running when this table was written; `--record` and `--release` passed on the same final database at d5f8170 | [Spare cells and a repeatable base](runs/2026-12-24-release-1.3.rst) |
+| 1.3 | d5f8170 | `make signoff` from an empty folder at d5f8170, in one piece (15:11 to 21:12, 8 threads); an earlier build at 28d66f3 with the same stage inputs gave the same databases | SIGNOFF PASS in that `make signoff`, and every own script passed; `--record` and `--release` passed on the same final database at d5f8170 | [Spare cells and a repeatable base](runs/2026-12-24-release-1.3.rst) |
 | 1.3.1 | not released | the patch on a copy of the release 1.3 build (28d66f3) by `make eco-layout`; `make signoff` of the release 1.3.1 flow from an empty folder has not run | SIGNOFF PASS with `--record`, and `--release` passed, on that patched layout | [Start without a cutoff: patch on spare cells](runs/2026-12-24-no-cutoff-eco.rst), [function](runs/2026-12-24-no-cutoff-function.rst) |
 
 The final database of the release 1.3 build is `3d98766515f7` (sha256, first
