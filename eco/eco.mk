@@ -1,9 +1,12 @@
-# Release 1.3.1 ECO sources
+# Release 1.3.2 ECO sources
 
+# Each change applies its patches and writes its gates in this order, on the one before.
+ECO_CHANGES    := eco/no_cutoff eco/bridge_status
 ECO_BUILD      := build/eco
 ECO_SOURCE     := $(ECO_BUILD)/src
-ECO_PATCH_DIR  ?= eco/no_cutoff
-ECO_PATCHES     = $(abspath $(sort $(wildcard $(ECO_PATCH_DIR)/*.patch)))
+ECO_PATCHES    ?= $(abspath $(foreach change,$(ECO_CHANGES),$(sort $(wildcard $(change)/*.patch))))
+ECO_GATES      := $(abspath $(addsuffix /eco.tcl,$(ECO_CHANGES)))
+ECO_VIEWS      := eco/bridge_status/views
 ECO_CONFIG     := signoff/plaice_ie_eco.toml
 
 .PHONY: eco-source eco-model eco-bench eco-function
@@ -16,7 +19,7 @@ eco-source:
 	@rm -rf $(ECO_SOURCE)
 	@mkdir -p $(ECO_SOURCE)
 	@cp -R rtl model tb tests design.json $(ECO_SOURCE)/
-	@test -n "$(ECO_PATCHES)" || { echo "eco-source: no patch in $(ECO_PATCH_DIR)"; exit 1; }
+	@test -n "$(ECO_PATCHES)" || { echo "eco-source: no patch in $(ECO_CHANGES)"; exit 1; }
 	@for file in $(ECO_PATCHES); do \
 	  echo "eco-source: applying $$file"; \
 	  log=$$(patch -d $(ECO_SOURCE) -p1 --forward --no-backup-if-mismatch --fuzz=0 -r - \
@@ -88,7 +91,7 @@ ECO_OPENROAD := FLOW_HOME=$(FLOW_HOME) FLOW_DESIGN=$(FLOW_DESIGN) FLOW_BUILD=$(E
 eco-layout: eco-synth $(FLOW_BUILD)/6_final.odb
 	@mkdir -p $(ECO_FLOW_BUILD)/logs
 	@echo "eco-layout: patch and routing on $(FLOW_BUILD)/6_final.odb, log in $(ECO_FLOW_BUILD)/logs/5_eco.log"
-	@set -o pipefail; ECO_DATABASE=$(FLOW_BUILD)/6_final.odb $(ECO_OPENROAD) eco/no_cutoff/route.tcl 2>&1 \
+	@set -o pipefail; ECO_DATABASE=$(FLOW_BUILD)/6_final.odb ECO_GATES="$(ECO_GATES)" $(ECO_OPENROAD) eco/no_cutoff/route.tcl 2>&1 \
 	  | tee $(ECO_FLOW_BUILD)/logs/5_eco.log | $(FLOW_PROGRESS) || { echo "eco-layout: FAIL in routing"; exit 1; }
 	@echo "eco-layout: final stage, log in $(ECO_FLOW_BUILD)/logs/6_final.log"
 	@set -o pipefail; $(ECO_OPENROAD) flow/finish.tcl 2>&1 | tee $(ECO_FLOW_BUILD)/logs/6_final.log | $(FLOW_PROGRESS) \
@@ -121,9 +124,9 @@ eco-report: $(ECO_FLOW_BUILD)/6_final.odb $(ECO_FLOW_BUILD)/6_final.def $(ECO_FL
 	done
 
 # Copy the patched layout's abstract and timing models into the committed folder
-# Sign-off of release 1.3.1 compares them with the ones that eco-layout builds.
+# Sign-off of the ECO compares them with the ones that eco-layout builds.
 .PHONY: eco-views-refresh
 eco-views-refresh:
-	@mkdir -p $(ECO_PATCH_DIR)/views
-	cp $(addprefix $(ECO_BUILD)/views/views/$(FLOW_DESIGN),.lef _ss.lib _ff.lib) $(ECO_PATCH_DIR)/views/
-	@echo "eco: copied the abstract and timing models to $(ECO_PATCH_DIR)/views"
+	@mkdir -p $(ECO_VIEWS)
+	cp $(addprefix $(ECO_BUILD)/views/views/$(FLOW_DESIGN),.lef _ss.lib _ff.lib) $(ECO_VIEWS)/
+	@echo "eco: copied the abstract and timing models to $(ECO_VIEWS)"

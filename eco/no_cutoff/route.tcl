@@ -1,4 +1,4 @@
-# Refused start without a cutoff, routed on the release 1.3 database
+# Patch on the spare cells, routed on the release 1.3 database
 
 source flow/lib.tcl
 source flow/report.tcl
@@ -30,9 +30,12 @@ set before [net_pins $block]
 set cells_before [cell_places]
 file mkdir $flow_build/objects $flow_build/reports
 
-# Write the patch onto the spare cells
+# Write each change onto the spare cells, in order
 global_route -start_incremental
-source [file join [file dirname [info script]] eco.tcl]
+foreach gates $::env(ECO_GATES) {
+  puts "eco: writing [file tail [file dirname $gates]]"
+  source $gates
+}
 
 # Stop on any cell that the patch added, removed, moved or resized
 set cells_after [cell_places]
