@@ -244,10 +244,9 @@ Clocks
 
 ``clk`` and ``cfg_clk`` are asynchronous. Every path between them inside the
 block is a synchronized crossing, bounded by a maximum delay of one ``clk``
-period. The reset rules of the configuration bridge assume that the ``clk``
-period is shorter than two ``cfg_clk`` periods, which holds with 7 ns to spare
-at the specified clocks. A slower ``clk`` can let a stale acknowledge through
-after a short ``rst_n`` pulse.
+period. The reset rules of the configuration bridge hold while ``clk`` runs
+whenever ``rst_n`` is released and its period is at most 0.4 ``cfg_clk``
+periods (0.235 at the specified clocks).
 
 .. list-table::
    :header-rows: 1
@@ -459,7 +458,8 @@ Drive ``rst_n`` and ``cfg_rst_n`` from any source. Each is asserted
 asynchronously inside the block and released through a two-flop reset
 synchronizer of the domain it resets, and ``rst_n`` also enters the ``cfg_clk``
 domain through a second synchronizer. A reset of one domain alone is safe at
-any moment: it never loses a configuration access and never performs one twice.
+any moment within the clock limits under Clocks: it never loses a configuration
+access and never performs one twice.
 
 .. list-table::
    :header-rows: 1

@@ -199,10 +199,12 @@ Import ports
 ------------
 
 A transfer on the halo or home port completes at a rising edge of ``clk`` at
-which both valid and ready are high. Ready does not depend on the inputs of the
-same cycle, so you may raise valid whenever you have a transfer.
+which both valid and ready are high. Valid may fall again before then, and
+nothing is taken. Ready does not depend on the inputs of the same cycle, so you
+may raise valid whenever you have a transfer.
 
-Send a cell as its records in order, the last with ``last`` set. A cell with
+Send a cell as its records in order, the last with ``last`` set. Records of
+different cells may be interleaved on a port. A cell with
 no atoms is one transfer with both ``last`` and ``empty`` set. A transfer with
 ``empty`` set writes nothing; its ``last`` bit still counts. The atom number of
 a record is the number of records of its cell accepted before it in the step.
@@ -231,12 +233,16 @@ ready falls. Records are never dropped for these reasons. In particular:
    * - Empty cell
      - filled with 0 atoms; the sweep streams nothing for it
 
+The error bit of a dropped record is set within the bound given below for a
+fill.
+
 Because a waiting record holds off every record behind it on its port, the
 sender must deliver all records of one step on a port before any record of the
 next step on that port.
 
 A halo or home cell is filled, and a home cell whose neighborhood is then
-complete becomes eligible, at most 5 cycles after its last record is accepted.
+complete becomes eligible, at most 5 cycles after its last record is accepted,
+or after the start's acknowledge for a record that waited for the start.
 At most one record per port is written per cycle, so each port sustains one
 record per cycle.
 
@@ -250,7 +256,9 @@ at an edge at which ``force_valid`` and ``force_ready`` are both high. While
 harmless because the front end is idle during the drain. The eight home cells
 are swept in an order that follows eligibility, so words arrive grouped by cell
 and in increasing cell number among the cells that are eligible at the same
-time, but not necessarily in cell order overall.
+time, but not necessarily in cell order overall. The sequencer picks the
+lowest-numbered eligible cell not yet swept when the last force word of the
+cell before it is first offered.
 
 Each word carries the wrapped sums over every neighbor atom of the home atom,
 over all 27 neighbor cells, with the atom itself left out.
@@ -262,7 +270,8 @@ An access is a four-phase handshake on ``cfg_clk``. Raise ``cfg_req`` with
 ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` stable, and hold them until
 ``cfg_ack`` rises. ``cfg_rdata`` is valid while ``cfg_ack`` is high. Then drop
 ``cfg_req``; ``cfg_ack`` falls after it, and you may raise the next request in
-any cycle after ``cfg_ack`` has fallen.
+any cycle after ``cfg_ack`` has fallen. ``cfg_clk`` may stop while no access is
+in progress.
 
 The response word has the same layout for reads and writes:
 
@@ -339,7 +348,7 @@ read-only register and a read of a write-only one are refused.
      - R
      - the same fields, read from lane 1's table
 
-The inner cell numbers read 0 in the ``HALO_FILLED`` registers. A ``KERNEL``
+Bits that the table does not list read 0. The inner cell numbers read 0 in the ``HALO_FILLED`` registers. A ``KERNEL``
 write replaces one field of entry e in both lanes' tables and keeps the other
 two fields of lane 0's entry, so that both tables hold the same word. A
 ``KERNEL`` read returns lane 0's field.
@@ -399,11 +408,12 @@ counts and the swept cells, clears ``done``, and sets ``active``. From release
 ``rst_n`` reset and before the first start. The import ports then write
 records, and the sweep begins as home cells become eligible. ``active`` falls
 and ``done`` rises once all eight home cells are swept. A home cell with atoms
-is swept when its last force word is accepted, so ``done`` usually rises in the
-cycle after the step's last force word. A home cell with no atoms yields no
-force words and is swept a few cycles after it becomes eligible, so when such a
-cell is the last to become eligible, ``done`` rises after it and not after a
-force word. Poll ``STATUS`` for ``done`` rather than counting cycles from the
+is swept when its last force word is accepted, and ``active`` falls and
+``done`` rises at most 2 cycles after the eighth home cell is swept. A home
+cell with no atoms yields no force words and is swept at most 5 cycles after it
+becomes eligible and the cell swept before it is finished (its bit set, or its
+last force word offered). When such a cell is the last to become eligible,
+``done`` rises after it and not after a force word. Poll ``STATUS`` for ``done`` rather than counting cycles from the
 last force word.
 
 Resets
@@ -437,21 +447,28 @@ twice.
   and data 0. An aborted access may or may not have taken effect before the
   reset, but the reset clears every effect that is not idempotent (a step
   start, an error clear), and a repeated ``CUTOFF`` or ``KERNEL`` write is
-  harmless. After the reset the ``clk`` side takes no request until it has seen
-  the request low, so the aborted access is never performed after the reset.
-* ``cfg_rst_n`` during an access. If ``cfg_req`` is high in the last cycle of
-  the reset, that request is acknowledged with ``aborted`` set and is not
-  performed again. A request raised in the first cycle after the reset is a new
-  access. The bridge waits for the ``clk`` side to finish the handshake that
+  harmless. A cut ``KERNEL`` write takes effect in both lanes or in neither.
+  After the reset the ``clk`` side takes no request until it has seen the
+  request low, so the aborted access is never performed after the reset. An
+  access is in progress, and ``rst_n`` aborts it, from the first rising edge of
+  ``cfg_clk`` that sees ``cfg_req`` high with both resets released, which is
+  the third edge after a reset rises at the earliest. An access raised before
+  that edge waits and is performed once the ``clk`` domain is out of reset.
+* ``cfg_rst_n`` during an access. If ``cfg_req`` is high at the last rising
+  edge of ``cfg_clk`` before ``cfg_rst_n`` rises and stays high, that request
+  is acknowledged with ``aborted`` set and is not performed again. A request
+  raised after that edge is a new access. The bridge waits for the ``clk`` side to finish the handshake that
   the reset cut off before it forwards the next request.
 
-An access raised in the first ``cfg_clk`` cycle after either reset ends is
-performed normally. It is acknowledged once the ``clk`` domain is out of reset.
+An access raised in the first ``cfg_clk`` cycle after either reset input rises
+is performed normally. It is acknowledged once the ``clk`` domain is out of reset.
 A transfer offered in the first ``clk`` cycle after ``rst_n`` is released waits
 until ready rises, which is no later than the start of a step.
 
 Counted from the rise of ``rst_n``, ``halo_ready`` and ``home_ready`` rise at
-the earliest at the third rising edge of ``clk``. ``cfg_ack`` rises at the
-earliest at the third rising edge of ``cfg_clk`` for an access that the reset
-aborted, and at the earliest at the eighth for an access raised while ``rst_n``
-was low or after it rose.
+the earliest at the third rising edge of ``clk``, without waiting for a start.
+``cfg_ack`` rises at the earliest at the third rising edge of ``cfg_clk`` for
+an access that the reset aborted, and at the earliest at the eighth for an
+access raised while ``rst_n`` was low or after it rose. After ``cfg_rst_n``
+rises, ``cfg_ack`` rises at the earliest at the third rising edge of
+``cfg_clk``.
