@@ -41,7 +41,7 @@ signoff-function:
 signoff-early: $(FLOW_BUILD)/3_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_place.odb -j 4 --out build/signoff/early
 
-# Release 1.3.1: the release 1.3 base from a clean checkout to GDS, the patch onto its
+# Release 1.3.2: the release 1.3 base from a clean checkout to GDS, the patches onto its
 # spare cells, the whole sign-off run of the patched layout and the own scripts on it
 # The own scripts run even when the sign-off run fails, so that every miss is listed.
 # signoff-base signs off the base alone, as release 1.3 did.

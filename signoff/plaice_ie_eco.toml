@@ -1,4 +1,4 @@
-# plaice-ie release 1.3.1 sign-off configuration
+# plaice-ie release 1.3.2 sign-off configuration
 
 include = "signoff/plaice_ie.limits.toml"
 design = "build/eco/design.json"
@@ -10,7 +10,7 @@ synth = "build/eco/plaice_ie/synth.v"
 odb = "build/eco/plaice_ie/6_final.odb"
 gds = "build/eco/plaice_ie/6_final.gds"
 
-# Metal-only change on the release 1.3 final database, as make builds it
+# Metal-only changes on the release 1.3 final database, as make builds it
 [frozen]
 start = "build/plaice_ie/6_final.odb"
 keep = ["base_layers", "pins", "outline"]
@@ -74,13 +74,13 @@ reason = "held stable while the acknowledge is high; captured by a clock gate th
 
 # Committed hand-off views
 [[rebuilt]]
-committed = "eco/no_cutoff/views/plaice_ie.lef"
+committed = "eco/bridge_status/views/plaice_ie.lef"
 built = "build/eco/views/views/plaice_ie.lef"
 
 [[rebuilt]]
-committed = "eco/no_cutoff/views/plaice_ie_ss.lib"
+committed = "eco/bridge_status/views/plaice_ie_ss.lib"
 built = "build/eco/views/views/plaice_ie_ss.lib"
 
 [[rebuilt]]
-committed = "eco/no_cutoff/views/plaice_ie_ff.lib"
+committed = "eco/bridge_status/views/plaice_ie_ff.lib"
 built = "build/eco/views/views/plaice_ie_ff.lib"

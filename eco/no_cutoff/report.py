@@ -1,4 +1,4 @@
-"""Spare cells used and metal changed by the release 1.3.1 patch.
+"""Spare cells used and metal changed by the patch on the release 1.3 base.
 
 Reads the DEF of the base's final layout and the DEF of the patched one, as the final
 stage writes them, and writes:
