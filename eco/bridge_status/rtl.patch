@@ -66,7 +66,7 @@ index b14e818..53adef3 100644
  
    // Split the slots over the lanes, even slots on lane 0
 diff --git a/rtl/sweep_sequencer.sv b/rtl/sweep_sequencer.sv
-index cb868bc..bb0a734 100644
+index cb868bc..bb2f270 100644
 --- a/rtl/sweep_sequencer.sv
 +++ b/rtl/sweep_sequencer.sv
 @@ -12,7 +12,7 @@ module sweep_sequencer
@@ -88,16 +88,14 @@ index cb868bc..bb0a734 100644
  );
  
    localparam int TAG_BITS = $clog2(SLOTS + NEIGHBORS * CELL_ATOMS + 1);
-@@ -469,7 +470,8 @@ module sweep_sequencer
-   assign sweep_complete = state == FINISH && (!drain_pending || drain_accepted);
+@@ -122,6 +123,7 @@ module sweep_sequencer
+   end
  
-   // Mark the cell swept
--  logic cell_done;
+   // Pick the lowest unswept eligible cell
 +  logic [7:0] swept;
-+  logic       cell_done;
+   logic [7:0] candidates;
+   logic [2:0] candidate;
  
-   assign cell_done = (state == SETUP && home_empty)
-                      || (state == DRAIN && drain_taken && drain_last && !more_groups);
 @@ -488,6 +490,11 @@ module sweep_sequencer
      end
    end
