@@ -4,10 +4,11 @@
 create_clock -name clk -period 5000 [get_ports clk]
 create_clock -name cfg_clk -period 5000 [get_ports cfg_clk]
 
-# Bound the scan enable on one clock by the shift period at the other clock's registers and
-# gates, since each clock's own delay times these paths at the port budget and the crossing
-# bound of one clk period is shorter than the 2 ns outside. The bounds come ahead of the
-# shared constraints because sign-off finds no path under them when they follow.
+# Bound the scan enable, as delayed on one clock, by the shift period at the registers and
+# gates of the other clock. Each clock's own delay already times these paths at the port
+# budget, and the crossing bound of one clk period is shorter than the 2 ns outside the block.
+# The bounds come ahead of the shared constraints because sign-off finds no path under them
+# when they follow.
 set_max_delay 5000 -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks cfg_clk]
 set_max_delay 5000 -ignore_clock_latency -from [get_clocks cfg_clk] -through [get_ports scan_en] -to [get_clocks clk]
 

@@ -326,11 +326,18 @@ and every minimum delay is 0.
      - ``cfg_clk``
      - 1600 ps
      - 2000 ps
+   * - ``scan_en``
+     - ``clk`` and ``cfg_clk``
+     - held at 0
+     - 2000 ps
 
 Both modes take 28 ps of setup and 8 ps of hold uncertainty, derates of 0.95
 and 1.05 (0.90 and 1.10 on the RAMs), a ``BUFx4_ASAP7_75t_L`` driving every
-input and 5 fF on every output. ``scan_en`` is held at 0 in ``func`` and at 1
-in ``shift``. The resets are bounded by a maximum delay, 941.176 ps for
+input and 5 fF on every output. ``scan_en`` is held at 0 in ``func``. In
+``shift`` it has the 2000 ps budget against each clock, and its paths into the
+other clock's registers and gates are bounded by the 5 ns shift period. In the
+sign-off timing groups on the rebuilt release 1.3 base it misses hold by up to 19.2 ps at SS at
+scan flops of lane 1 near the port (see the README's Status). The resets are bounded by a maximum delay, 941.176 ps for
 ``rst_n`` and 4 ns for ``cfg_rst_n``, with no removal check.
 
 Port slack and hold margin

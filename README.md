@@ -12,13 +12,14 @@ corner, with 14 match slots, two force pipelines and ten SRAM macros.
 Release 1.2 is commit 1aa6cc9. Release 1.3 (commit
 d5f8170) adds 49 groups of spare cells to the base layers and makes the base
 rebuild exactly. Release 1.3.1 carries one late change, a start refused while
-`CUTOFF` reads 0, onto those spares in metal alone. Release 1.3 is signed off and holds every release 1.2 figure but one, the insertion delay (see Status). Release 1.3.1 passed sign-off, `--record` and `--release` on a copy of the release 1.3 build, but its own `make signoff` from an empty folder has not run, so it is not released.
+`CUTOFF` reads 0, onto those spares in metal alone. Release 1.3 is signed off and holds every release 1.2 figure but one, the insertion delay (see Status). Release 1.3.1 passed sign-off, `--record` and `--release` on a copy of the release 1.3 build, but its own `make signoff` from an empty folder has not run, so it is not released. Release 1.3.2 adds a second change on the same spares, which mends the configuration bridge's handling of a short `cfg_rst_n` pulse and of an `rst_n` that cuts a request the bridge holds back, and keeps a cell's `STATUS` swept bit clear while its last force word is held. It also times `scan_en` in shift mode. Release 1.3.2 is not signed off (see Status). The release 1.3.1 flow runs at commit 25f167b.
 
 | Release | Commit | Build | Sign-off | Run record |
 |---|---|---|---|---|
 | 1.2 | 1aa6cc9 | `make signoff` from an empty folder (tree stage of 9d4cb84, routed ECO of 72052d6) | SIGNOFF PASS, `--release` passed | [Clock balance rounds and port hold](runs/2026-12-23-balance-rounds.rst) |
 | 1.3 | d5f8170 | `make signoff` from an empty folder at d5f8170, in one piece (15:11 to 21:12, 8 threads); an earlier build at 28d66f3 with the same stage inputs gave the same databases | SIGNOFF PASS in that `make signoff`, and every own script passed; `--record` and `--release` passed on the same final database at d5f8170 | [Spare cells and a repeatable base](runs/2026-12-24-release-1.3.rst) |
 | 1.3.1 | not released | the patch on a copy of the release 1.3 build (28d66f3) by `make eco-layout`; `make signoff` of the release 1.3.1 flow from an empty folder has not run | SIGNOFF PASS with `--record`, and `--release` passed, on that patched layout | [Start without a cutoff: patch on spare cells](runs/2026-12-24-no-cutoff-eco.rst), [function](runs/2026-12-24-no-cutoff-function.rst) |
+| 1.3.2 | not released | the patches of release 1.3.1 and 1.3.2 on the release 1.3 base rebuilt from an empty folder at 25f167b (final database `3d98766515f7`, equal to release 1.3's), by `make eco-layout` at c6e3fda | not signed off: `scan_en` misses hold in shift mode (see Status) | [Release 1.3.2: bridge resets, swept status and scan enable timing](runs/2026-12-25-release-1.3.2.rst) |
 
 The final database of the release 1.3 build is `3d98766515f7` (sha256, first
 12 digits) in both builds from an empty folder, stage by stage from placement to the final database (`make signoff` at 28d66f3 and at d5f8170). The patched database of the release 1.3.1
@@ -81,6 +82,18 @@ changes.
 
 Open:
 
+- Release 1.3.2 is not signed off. Shift mode now times `scan_en` against
+  both clocks at 2.0 ns of the 5 ns period with a minimum of 0, and on the
+  release 1.3 base it misses hold at the scan enable of scan flops near the
+  port: -19.2 ps at SS, -15.1 ps at TT and -11.1 ps at FF, 10 endpoints at SS
+  (sign-off run of the `timing` groups on the rebuilt base). Setup of
+  `scan_en` is met. The base buffered `scan_en` for slew only, so the next
+  step is delay on spare buffers in the patch. `signoff/pending` lists it.
+  The patch of release 1.3.2 has been routed once (`make eco-layout`), and its
+  results are in the run record.
+- The timing models are written in `func` mode, where `scan_en` is 0, so they
+  carry no arc for it. Time `scan_en` at the chip in shift mode with the
+  block's shift constraints.
 - Insertion delay at SS, 281.1 ps against 272.0 ps (281.2 ps in release
   1.3.1). The spare flops are clock sinks when the tree is built, and spread
   over the whole core they widen the region of the H-tree, which then gets one
@@ -136,13 +149,13 @@ repository.
 | `make check-grid` | the flow's static drop estimate on the placed database, against 1.6% |
 | `make own-scripts` | scan shift through every chain, the four-state reset check, the stall report, the target checks and the clock breakdown |
 | `make clock-breakdown` | the clock network, register clock arrivals, hold buffers by class and power by role, at SS and FF; the power comes from the table that the whole sign-off run writes, so run that first |
-| `make signoff` | release 1.3.1 from a clean checkout: the base to GDS and views, the patch on its spares (`make eco-layout`), the whole sign-off run of `signoff/plaice_ie_eco.toml`, the own scripts on the patched database, `make eco-report`, and the sha256 of the base and the patched final database |
+| `make signoff` | release 1.3.2 from a clean checkout: the base to GDS and views, both patches on its spares (`make eco-layout`), the whole sign-off run of `signoff/plaice_ie_eco.toml`, the own scripts on the patched database, `make eco-report`, and the sha256 of the base and the patched final database |
 | `make signoff-base` | the base alone to GDS, the whole sign-off run of `signoff/plaice_ie.toml` and the own scripts, which is `make signoff` of release 1.3 (5 hours 15 minutes at 8 threads in the release 1.3 build) |
 | `make check-spares` | the spare groups, their share of the logic cells, their reach, and each spare flop's clock leaf and scan chain, on the final database |
-| `make eco-source`, `eco-model`, `eco-bench`, `eco-function`, `eco-synth` | the release 1.3.1 sources patched in `build/eco/src`, and their model, bench, function sign-off groups and synthesis |
-| `make eco-layout` | the release 1.3.1 patch on the spare cells of the final database, routed, with its final stage, GDS and views in `build/eco` (about 35 minutes in the ECO trial) |
+| `make eco-source`, `eco-model`, `eco-bench`, `eco-function`, `eco-synth` | the sources with both patches (`eco/no_cutoff`, then `eco/bridge_status`) in `build/eco/src`, and their model, bench, function sign-off groups and synthesis |
+| `make eco-layout` | both patches on the spare cells of the final database, routed, with its final stage, GDS and views in `build/eco` (about 35 minutes in the ECO trial) |
 | `make eco-report` | the spares that the patch used, the changed nets and their wire by layer, the slack of the paths through the used spares at SS, TT and FF, and the picture of the patch, in `build/eco/report` |
-| `make eco-views-refresh` | copies the patched abstract and timing models into `eco/no_cutoff/views/` |
+| `make eco-views-refresh` | copies the patched abstract and timing models into `eco/bridge_status/views/` |
 | `make port-slack` | the worst setup and hold slack of each port group at SS, TT and FF, one session a corner, for the integration notes |
 
 `build/` is a work folder and is never committed. A stage reruns only when
