@@ -83,3 +83,66 @@ Base
 minutes). Every stage database equals release 1.3's: ``3_place.odb``
 ``ac63ab14f61b``, ``4_cts.odb`` ``d40a0e5b2541``, ``5_route.odb``
 ``b183bd1098d0`` and the final database ``3d98766515f7``.
+
+Patch
+-----
+
+``make eco-layout`` at 7d4a271's gate scripts (c6e3fda's, unchanged since),
+on a copy of that base's final database, 8 threads. The no_cutoff script took
+its 32 spares as in release 1.3.1, and the bridge_status script took 34 more:
+the spare flop ``spare_g46_sdfh_2`` at (111.78, 163.08) for
+``request_seen``, seven gates of the same group for the bridge terms, and 26
+gates of groups 24, 25, 31, 32, 33, 38 and 39 for the ``STATUS`` mask beside
+``response_data[8]`` to ``[15]``. The spare flop's clock pin moved to the
+``cfg_clk`` net of ``access_open``, its clk chain was closed behind it, and it
+joined chain 8::
+
+    eco: spare_g46_sdfh_2 joins the cfg_clk chain of 83 flops between u_config_bridge.cfg_rdata\[22\]$_SDFF_PP0_ and u_config_bridge.cfg_rdata\[23\]$_SDFF_PP0_
+    eco: 34 spare cells taken
+    eco: 152 nets to route
+    eco: 23 routing violations left on them
+    eco: rerouting 22 nets of the violations left
+    eco: 0 routing violations left
+    flow: routed patch done in 24.1 min
+
+The stage's check that no cell was added, removed, moved or resized passed.
+Before routing, ``signoff run --only equiv`` on the patched tree-stage
+database (the base's ``4_cts.odb`` with both scripts written on it) against
+the resynthesized patched RTL passed (6 of 6 items, compared with ``scan_en``
+at 0), and ``make scan-shift`` on it passed all nine chains.
+
+Scan enable
+-----------
+
+``constraints/shift.sdc`` gives ``scan_en`` the 2000 ps budget against each
+clock, from its mean arrival, with a minimum of 0. Its copy on one clock also
+reaches the other clock's scan flops and clock gates, where the crossing bound
+of common.sdc (941.176 ps) is shorter than the budget outside, so those paths
+are bounded by the 5 ns shift period instead. A false path there failed the
+sign-off check ``constrained``. With the old file, ``report_checks -from
+[get_ports scan_en]`` found no path in shift mode and ``check_setup`` listed
+16,168 unconstrained endpoints. On the rebuilt base, ``signoff run
+signoff/plaice_ie.toml --only sdc,constrained,exceptions,timing`` with the
+new file passed every group but ``slack``::
+
+    fail hold/shift/SS: -0.01919 ns (at least 0), scan_en to g_lane[1].u_lane.u_pipeline.f2_neighbor[49]$_DFF_P_/SE; 10 of 31391 endpoints miss, by 0.0413 ns in all
+    fail hold/shift/TT: -0.015112 ns (at least 0), scan_en to g_lane[1].u_lane.u_pipeline.f2_neighbor[49]$_DFF_P_/SE; 5 of 31391 endpoints miss, by 0.03743 ns in all
+    fail hold/shift/FF: -0.011092 ns (at least 0), scan_en to g_lane[1].u_lane.u_pipeline.f2_neighbor[49]$_DFF_P_/SE; 5 of 31391 endpoints miss, by 0.02973 ns in all
+    figures: setup_slack_ns=0.02152 hold_slack_ns=-0.01919
+
+Every failing flop hangs directly on the input buffer of ``scan_en``
+(``input193``), whose enable arrives about 45 ps after the mean arrival while
+the capture clock is late. The flow freed ``scan_en`` for buffering but gave it
+no input delay, so hold repair never saw these paths. Setup of ``scan_en``
+passes (+21.5 ps on the bound into the other clock's registers, which is now
+the block's worst setup figure; +276.6 ps against the clock's own budget).
+Port skew in shift passes (25.1 ps against 250 ps).
+
+``eco/scan_enable_hold/eco.tcl`` is the next step and is not in the build:
+it moves the 44 scan enable pins on that buffer's net behind two chains of two
+spare ``BUFx2``. In one openroad session a corner on the base, with
+placement estimates, the worst ``scan_en`` hold read +9.4 ps at SS, +3.8 ps at
+TT and -4.9 ps at FF (17 endpoints, on flops left on other branches whose
+driver got lighter); corrected by the estimate's bias against the routed
+parasitics at each endpoint it reads +27.6, +20.0 and +12.5 ps. It has not
+been routed or checked for equivalence.
