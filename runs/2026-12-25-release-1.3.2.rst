@@ -146,3 +146,125 @@ TT and -4.9 ps at FF (17 endpoints, on flops left on other branches whose
 driver got lighter); corrected by the estimate's bias against the routed
 parasitics at each endpoint it reads +27.6, +20.0 and +12.5 ps. It has not
 been routed or checked for equivalence.
+
+Metal changed by both patches against the base (``make eco-report``), in um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Changed nets, base
+     - Changed nets, patched
+     - Rerouted nets, base
+     - Rerouted nets, patched
+   * - M2
+     - 223.3
+     - 317.6
+     - 119.2
+     - 92.2
+   * - M3
+     - 420.4
+     - 1061.1
+     - 221.4
+     - 224.4
+   * - M4
+     - 240.4
+     - 1364.8
+     - 90.2
+     - 102.7
+   * - M5
+     - 32.7
+     - 853.8
+     - 0.2
+     - 6.3
+   * - M6
+     - 40.5
+     - 869.4
+     - 0.0
+     - 11.2
+   * - M7
+     - 0.0
+     - 81.7
+     - 0.0
+     - 0.0
+
+.. image:: images/2026-12-25-release-1.3.2-patch.png
+   :width: 600
+   :alt: Patched layout: the used spare cells in red in the middle of the core and near the north edge above the bridge, the patch's wires in yellow between them
+
+The same report then stopped on its path table::
+
+    eco-paths: SS: cannot run: no timed setup path -through spare_g31_nor2_6/Y
+
+That spare is ``status_index_n_6``, the inverted copy of ``force_index[6]``.
+The script makes an inverted copy of each index bit, but the decode of bit 6
+took kinds that read only the upright copy, so the inverter drives nothing. It
+costs one spare and no function, and the path table of release 1.3.2 is
+missing until the script takes that copy only where a gate reads it.
+
+Sign-off of the patch trial
+---------------------------
+
+``signoff run signoff/plaice_ie_eco.toml -j 14`` at f6a6958 on the patched
+layout, with its views refreshed into ``eco/bridge_status/views`` first,
+ended::
+
+    SIGNOFF FAIL plaice_ie_eco (not signed off): 29 passed; failed: slack, record; not applicable: antenna, levels, faults
+
+Equivalence, RTL comparison, gate simulation of both netlists with the twelve
+runs, crossings, frozen, routing, DRC, LVS, power, IR drop, coverage and
+mutants passed. ``record`` failed because the figures differ from those that
+release 1.3.1 recorded (no ``--record`` run). Setup is +23.5 ps at SS. The
+misses are in ``slack``::
+
+    fail hold/func/FF: -0.002815 ns (at least 0), spare_g46_sdfh_2/QN to u_config_bridge.cfg_rdata[23]$_SDFF_PP0_/SI; 1 of 21095 endpoints miss, by 0.002815 ns in all
+    fail hold/shift/SS: -0.016736 ns (at least 0), scan_en to g_lane[1].u_lane.u_pipeline.f2_neighbor[49]$_DFF_P_/SE; 5 of 31393 endpoints miss, by 0.02073 ns in all
+    fail hold/shift/TT: -0.013381 ns (at least 0), ...; 5 of 31393 endpoints miss
+    fail hold/shift/FF: -0.009783 ns (at least 0), ...; 6 of 31393 endpoints miss
+
+``frozen`` accepted the move of the spare flop's clock pin to ``cfg_clk``, and
+``crossings`` passed with the flop in chain 8. The new scan hop from that flop
+to its neighbour in chain 8 is short and misses hold at FF by 2.8 ps; the
+shift misses of ``scan_en`` are those of the base, slightly smaller.
+
+Own scripts on the patched database: ``make xcheck`` passed (0 of 13 control
+outputs unknown). ``make check-spares`` failed, because it requires every
+spare flop, used or free, to hang on a free-running leaf of ``clk``::
+
+    check-spares: 49 spare flops, 49 in scan chains
+    check-spares: FAIL spare_g46_sdfh_2 is not clocked from a free-running leaf of clk
+
+The check was written for spares that wait to be used, so it must judge a used
+spare flop by the clock of the logic that it serves. Until then it stands as a
+failure.
+
+``make check-targets`` passed its items and reads the clocks as in release
+1.3.1: ``clk`` at SS 10,111 registers, insertion delay 281.3 ps, skew 48.6 ps;
+``cfg_clk`` at SS 90 registers, the moved spare flop among them, 102.6 ps,
+17.9 ps. The insertion delay still misses the release 1.1 target of 272.0 ps.
+
+``make scan-shift`` passed all nine chains, with both used spare flops in them::
+
+    scan-shift: spare flop spare_g32_sdfh_2 in use (D on eco_no_cutoff_next), chain 6 position 956 of 1264
+    scan-shift: spare flop spare_g46_sdfh_2 in use (D on eco_request_seen_next), chain 8 position 55 of 84
+
+After the trial, ``eco/bridge_status/eco.tcl`` was changed and not routed
+again: it puts the spare flop into chain 8 only between two flops on its own
+clock net (``cfg_req_history[1]`` and ``[0]``, where the estimate gives the
+new hop +19.6 ps of hold at FF, against -2.0 ps into ``cfg_rdata[23]``, which
+lies behind the response clock gate), and reads the force port's valid and
+index ahead of their output buffers. ``signoff run --only equiv`` on the base's
+final database with that script written on it passed (6 of 6 items), and a
+variant with the old ``access_open`` reset term failed it (12 of 10,189
+registers' next states differ).
+
+Not run or not checked
+----------------------
+
+- No ``make signoff`` of release 1.3.2 from an empty folder, and no
+  ``--record`` or ``--release`` run.
+- The changed ``eco/bridge_status/eco.tcl`` and ``eco/scan_enable_hold/eco.tcl``
+  have not been routed.
+- ``make stall-report``, ``make clock-breakdown`` and the path table of ``make
+  eco-report`` did not run on the patched layout.
+- ``make check-spares`` fails on the used spare flop on ``cfg_clk``.

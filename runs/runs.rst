@@ -408,3 +408,13 @@ the standard-cell area without taps, fill and macros.
      - 0
      - 0
      - 9,553
+   * - :doc:`2026-12-25-release-1.3.2` (release 1.3.2 patch, trial on the rebuilt release 1.3 base)
+     - c6e3fda, sign-off at f6a6958
+     - whole sign-off run, SIGNOFF FAIL (slack, record)
+     - 67,953
+     - +23.5
+     - 0
+     - -2.8
+     - 0
+     - 0
+     - 9,553

@@ -98,6 +98,35 @@ proc move_pin {iterm net} {
   $iterm connect $net
 }
 
+# Take an output port's signal ahead of its output buffer
+# That net already runs to the port, so a spare load on it costs the port path far less
+# than one on the register's own output.
+proc port_signal {name} {
+  set net [[[ord::get_db_block] findBTerm $name] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {![info exists buffer] || ![string match BUF* [[$buffer getMaster] getName]]} {
+    error "eco: $name has no output buffer"
+  }
+  return [pin_net $buffer A]
+}
+
+# Midpoint of a net's pins
+proc midpoint {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+}
+
 proc manhattan {inst x y} {
   lassign [$inst getLocation] ix iy
   return [expr {abs($ix - $x) + abs($iy - $y)}]
@@ -115,10 +144,12 @@ set core_in_reset [pin_net [cell "$bridge.u_core_reset_sync.second_stage\$_*"] Q
 set cfg_clock [pin_net $open_flop CLK]
 
 # Registers and nets of the status read
-set pending_n [pin_net [cell "$drain.force_valid\$_*"] QN]
-set index_n {}
+# The force_valid port is the drain's valid register gated by reset_n, and a reset
+# loads 0 into response_data anyway.
+set pending [port_signal force_valid]
+set index_port {}
 foreach bit {5 6 7} {
-  lappend index_n [pin_net [cell "$drain.force_index\[$bit\]\$_*"] QN]
+  lappend index_port [port_signal "force_index\[$bit\]"]
 }
 set status_flops {}
 set status_old {}
@@ -173,17 +204,25 @@ if {[llength $chain] < 2} {
   error "eco: the cfg_clk chain holds [llength $chain] flops"
 }
 
-# Insert the flop between the two successive chain flops nearest it
+# Insert the flop between the two successive chain flops nearest it on its own clock net
+# A flop behind a cfg_clk gate takes its clock about 18 ps later at FF, more than the
+# hold margin of a link from the ungated spare into it.
 lassign [$seen_flop getLocation] seen_x seen_y
 set best ""
 for {set position 1} {$position < [llength $chain]} {incr position} {
   set from [[lindex $chain [expr {$position - 1}]] getInst]
   set to [lindex $chain $position]
+  if {[pin_net $from CLK] ne $cfg_clock || [pin_net [$to getInst] CLK] ne $cfg_clock} {
+    continue
+  }
   set reach [expr {[manhattan $from $seen_x $seen_y] + [manhattan [$to getInst] $seen_x $seen_y]}]
   if {$best eq "" || $reach < $best_reach} {
     set best [list $from $to]
     set best_reach $reach
   }
+}
+if {$best eq ""} {
+  error "eco: no two successive cfg_clk chain flops on [$cfg_clock getName]"
 }
 lassign $best chain_from chain_to
 move_pin [$seen_flop findITerm SI] [$chain_to getNet]
@@ -215,21 +254,34 @@ if {$open_kind eq "AO21x1"} {
 # The keep term is low only then. A STATUS read is never refused, and a write or a
 # reset already loads 0, so only the address and the kernel data state select the
 # swept bits.
-set pending [inverter status_pending $pending_n]
 set upper_address [gate NAND2x1 status_address_high $high_zero $middle_zero]
 set lower_address [either status_address_low [lindex $address_n 0] $address_1 "" ""]
 set middle_address [gate NAND2x1 status_address_middle {*}[lrange $address_n 2 3]]
 set other_state [gate NAND2x1 status_state $kernel_data_n $pending]
 set keep_all [gate OR4x1 status_keep $upper_address $lower_address $middle_address $other_state]
 
-# Buffer the held index in both senses
-# The index flops also drive force_index, so each takes one inverter load only.
+# Tap each index port net midway with one buffer or inverter, then add the other sense
+# The net runs from the register to the port, so the tap's stub stays short. Every tap
+# is placed before the other-sense inverters, since the spares near these nets are few.
+set taps {}
+foreach bit {5 6 7} net $index_port {
+  lassign [take_nearest {BUFx2 INVx2 NOR2x1 XOR2x1} {*}[midpoint $net]] kind entry
+  dict set reserved status_tap_$bit $entry
+  set inputs [dict get {BUFx2 {} INVx2 {} NOR2x1 lo XOR2x1 hi} $kind]
+  lappend taps [list [gate $kind status_tap_$bit $net {*}$inputs] [expr {$kind ne "BUFx2"}]]
+}
 set index {}
 set index_copy_n {}
-foreach bit {5 6 7} net $index_n {
-  set upright [inverter status_index_$bit $net]
-  lappend index $upright
-  lappend index_copy_n [inverter status_index_n_$bit $upright]
+foreach bit {5 6 7} tap $taps {
+  lassign $tap first inverted
+  set second [inverter status_tap_other_$bit $first]
+  if {$inverted} {
+    lappend index $second
+    lappend index_copy_n $first
+  } else {
+    lappend index $first
+    lappend index_copy_n $second
+  }
 }
 
 # Decode the held cell from index bits 5 and 6, and from bit 7 with the read

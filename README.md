@@ -19,7 +19,7 @@ rebuild exactly. Release 1.3.1 carries one late change, a start refused while
 | 1.2 | 1aa6cc9 | `make signoff` from an empty folder (tree stage of 9d4cb84, routed ECO of 72052d6) | SIGNOFF PASS, `--release` passed | [Clock balance rounds and port hold](runs/2026-12-23-balance-rounds.rst) |
 | 1.3 | d5f8170 | `make signoff` from an empty folder at d5f8170, in one piece (15:11 to 21:12, 8 threads); an earlier build at 28d66f3 with the same stage inputs gave the same databases | SIGNOFF PASS in that `make signoff`, and every own script passed; `--record` and `--release` passed on the same final database at d5f8170 | [Spare cells and a repeatable base](runs/2026-12-24-release-1.3.rst) |
 | 1.3.1 | not released | the patch on a copy of the release 1.3 build (28d66f3) by `make eco-layout`; `make signoff` of the release 1.3.1 flow from an empty folder has not run | SIGNOFF PASS with `--record`, and `--release` passed, on that patched layout | [Start without a cutoff: patch on spare cells](runs/2026-12-24-no-cutoff-eco.rst), [function](runs/2026-12-24-no-cutoff-function.rst) |
-| 1.3.2 | not released | the patches of release 1.3.1 and 1.3.2 on the release 1.3 base rebuilt from an empty folder at 25f167b (final database `3d98766515f7`, equal to release 1.3's), by `make eco-layout` at c6e3fda | not signed off: `scan_en` misses hold in shift mode (see Status) | [Release 1.3.2: bridge resets, swept status and scan enable timing](runs/2026-12-25-release-1.3.2.rst) |
+| 1.3.2 | not released | the patches of release 1.3.1 and 1.3.2 on the release 1.3 base rebuilt from an empty folder at 25f167b (final database `3d98766515f7`, equal to release 1.3's), by `make eco-layout` at c6e3fda | SIGNOFF FAIL on that trial (29 passed; `slack`: `scan_en` hold in shift and one new scan hop at FF, see Status; `record`) | [Release 1.3.2: bridge resets, swept status and scan enable timing](runs/2026-12-25-release-1.3.2.rst) |
 
 The final database of the release 1.3 build is `3d98766515f7` (sha256, first
 12 digits) in both builds from an empty folder, stage by stage from placement to the final database (`make signoff` at 28d66f3 and at d5f8170). The patched database of the release 1.3.1
@@ -89,8 +89,12 @@ Open:
   (sign-off run of the `timing` groups on the rebuilt base). Setup of
   `scan_en` is met. The base buffered `scan_en` for slew only, so the next
   step is delay on spare buffers in the patch. `signoff/pending` lists it.
-  The patch of release 1.3.2 has been routed once (`make eco-layout`), and its
-  results are in the run record.
+  The patch of release 1.3.2 has been routed once (`make eco-layout`). In its
+  sign-off run the scan hop from the `request_seen` spare flop into its
+  neighbour in chain 8 also missed hold at FF by 2.8 ps. The gate script was
+  changed after that run to take a hop on the flop's own clock net, and has not
+  been routed again. `make check-spares` fails on the spare flop that the
+  patch moved to `cfg_clk`. See the run record.
 - The timing models are written in `func` mode, where `scan_en` is 0, so they
   carry no arc for it. Time `scan_en` at the chip in shift mode with the
   block's shift constraints.
