@@ -1,7 +1,7 @@
 # Release 1.3.2 ECO sources
 
 # Each change applies its patches and writes its gates in this order, on the one before.
-ECO_CHANGES    := eco/no_cutoff eco/bridge_status
+ECO_CHANGES    := eco/no_cutoff eco/bridge_status eco/scan_enable_hold
 ECO_BUILD      := build/eco
 ECO_SOURCE     := $(ECO_BUILD)/src
 ECO_PATCHES    ?= $(abspath $(foreach change,$(ECO_CHANGES),$(sort $(wildcard $(change)/*.patch))))
