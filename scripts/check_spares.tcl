@@ -4,7 +4,7 @@ set database [expr {[info exists ::env(OWN_DATABASE)] ? $::env(OWN_DATABASE) : "
 set out [expr {[info exists ::env(OWN_OUT)] ? $::env(OWN_OUT) : "build/own"}]
 set reach [expr {[info exists ::env(SPARE_REACH)] ? $::env(SPARE_REACH) : 20.0}]
 set share [expr {[info exists ::env(SPARE_SHARE)] ? $::env(SPARE_SHARE) : 0.5}]
-set clock_port clk
+set clock_ports {clk cfg_clk}
 set enable_port scan_en
 set problems {}
 
@@ -101,6 +101,7 @@ set boxes {}
 set spare_count 0
 set free_count 0
 set flops {}
+set flop_used {}
 set kinds {}
 dict for {group members} $groups {
   set ties {}
@@ -142,6 +143,13 @@ dict for {group members} $groups {
     set net [[driver_of_inst $inst] getNet]
     if {$net ne "NULL"} {
       lappend tie_nets [$net getName]
+    }
+  }
+  # A flop is in use when its data input no longer takes a tie
+  foreach inst $members {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm D] getNet]
+      dict set flop_used [$inst getName] [expr {$net eq "NULL" || [$net getName] ni $tie_nets}]
     }
   }
   foreach inst $members {
@@ -217,29 +225,37 @@ if {$far} {
   lappend problems "$far standard cells lie beyond $reach um of a spare group"
 }
 
-# Trace the free-running leaves of the clock
-set free_leaves {}
-set queue [list [[$block findBTerm $clock_port] getNet]]
-while {[llength $queue]} {
-  set queue [lassign $queue net]
-  set driver [driver_of $net]
-  set registers 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
+# Trace the free-running leaves of each clock
+proc free_leaves {port} {
+  set leaves {}
+  set queue [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set driver [driver_of $net]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[regexp {^(BUF|INV)} [$master getName]]} {
+        lappend queue [[driver_of_inst [$iterm getInst]] getNet]
+      } elseif {![$master isBlock] && [$master isSequential] && ![string match ICG* [$master getName]]} {
+        incr registers
+      }
     }
-    set master [[$iterm getInst] getMaster]
-    if {[regexp {^(BUF|INV)} [$master getName]]} {
-      lappend queue [[driver_of_inst [$iterm getInst]] getNet]
-    } elseif {![$master isBlock] && [$master isSequential] && ![string match ICG* [$master getName]]} {
-      incr registers
+    if {$registers && $driver ne "NULL"} {
+      dict set leaves [$net getName] [lrange [$driver getAvgXY] 1 2]
     }
   }
-  if {$registers && $driver ne "NULL"} {
-    dict set free_leaves [$net getName] [lrange [$driver getAvgXY] 1 2]
-  }
+  return $leaves
 }
-puts "check-spares: [dict size $free_leaves] free-running leaves of $clock_port"
+set leaves {}
+foreach port $clock_ports {
+  dict set leaves $port [free_leaves $port]
+  puts "check-spares: [dict size [dict get $leaves $port]] free-running leaves of $port"
+}
+set free_leaves [dict get $leaves [lindex $clock_ports 0]]
 
 # Check each spare flop's clock leaf and scan chain
 set chained {}
@@ -263,11 +279,37 @@ foreach port [$block getBTerms] {
 }
 set enable_loads [lmap iterm [reached_cells [[$block findBTerm $enable_port] getNet]] {[$iterm getInst] getName}]
 set rank_worst 0
+set used_count 0
 foreach flop $flops {
   set name [$flop getName]
   set net [[$flop findITerm CLK] getNet]
+  if {![dict exists $chained $name]} {
+    lappend problems "$name is in no scan chain"
+  }
+  if {$name ni $enable_loads} {
+    lappend problems "$name does not take the scan enable"
+  }
+
+  # Judge a flop in use by the clock that it serves, since a patch may move it to any clock
+  if {[dict get $flop_used $name]} {
+    incr used_count
+    set served ""
+    dict for {port port_leaves} $leaves {
+      if {$net ne "NULL" && [dict exists $port_leaves [$net getName]]} {
+        set served $port
+      }
+    }
+    if {$served eq ""} {
+      lappend problems "$name is in use and not clocked from a free-running leaf of [join $clock_ports { or }]"
+    } else {
+      puts "check-spares: $name in use, on leaf [$net getName] of $served"
+    }
+    continue
+  }
+
+  # Keep each free flop on the nearest free-running leaf of clk
   if {$net eq "NULL" || ![dict exists $free_leaves [$net getName]]} {
-    lappend problems "$name is not clocked from a free-running leaf of $clock_port"
+    lappend problems "$name is not clocked from a free-running leaf of [lindex $clock_ports 0]"
     continue
   }
   lassign [[$flop findITerm CLK] getAvgXY] found x y
@@ -286,12 +328,6 @@ foreach flop $flops {
   if {$rank > 1} {
     lappend problems "$name is not clocked from the nearest free-running leaf"
   }
-  if {![dict exists $chained $name]} {
-    lappend problems "$name is in no scan chain"
-  }
-  if {$name ni $enable_loads} {
-    lappend problems "$name does not take the scan enable"
-  }
 }
 set in_chains 0
 foreach flop $flops {
@@ -299,7 +335,7 @@ foreach flop $flops {
     incr in_chains
   }
 }
-puts "check-spares: [llength $flops] spare flops, $in_chains in scan chains"
+puts "check-spares: [llength $flops] spare flops, $used_count in use, $in_chains in scan chains"
 
 # Write the summary and the verdict
 file mkdir $out/check_spares
@@ -312,6 +348,7 @@ puts $handle "logic_cells $logic"
 puts $handle [format "spare_percent %.2f" $percent]
 puts $handle [format "farthest_um %.2f" [microns $worst]]
 puts $handle "spare_flops [llength $flops]"
+puts $handle "spare_flops_used $used_count"
 puts $handle "problems [llength $problems]"
 foreach problem $problems {
   puts $handle "problem $problem"
