@@ -104,8 +104,8 @@ eco-gds:
 
 # Spares used, metal changed by layer, the patch's paths at each corner, and the picture
 # The tables and the picture land in build/eco/report. The base's DEF and the patched one
-# are the final stage's; the paths are timed on the patched layout's SPEF, one corner in
-# each session.
+# are the final stage's; the paths are timed on the patched layout's SPEF, one corner and
+# one mode in each session.
 ECO_REPORT := $(ECO_BUILD)/report
 ECO_IMAGE_COLORS := logic=404850 free_spares=2f8f4f patch_wires=ffd000 patch_cells=ff3030
 
@@ -118,10 +118,10 @@ eco-report: $(ECO_FLOW_BUILD)/6_final.odb $(ECO_FLOW_BUILD)/6_final.def $(ECO_FL
 	  --out $(ECO_REPORT) --boxes $(ECO_REPORT)/eco.boxes
 	BOXES=$(ECO_REPORT)/eco.boxes IMAGE=$(ECO_REPORT)/plaice_ie_eco.png IMAGE_COLORS="$(ECO_IMAGE_COLORS)" \
 	  klayout -zz -r flow/image.py
-	@for corner in SS TT FF; do \
+	@set -o pipefail; for corner in SS TT FF; do for mode in func shift; do \
 	  PATHS_DATABASE=$(ECO_FLOW_BUILD)/6_final.odb PATHS_SPEF=$(ECO_FLOW_BUILD)/6_final.spef PATHS_OUT=$(ECO_REPORT) \
-	    PATHS_CORNER=$$corner $(ECO_OPENROAD) eco/no_cutoff/paths.tcl | grep '^eco-paths:' || exit 1; \
-	done
+	    PATHS_CORNER=$$corner PATHS_MODE=$$mode $(ECO_OPENROAD) eco/no_cutoff/paths.tcl | grep '^eco-paths:' || exit 1; \
+	done; done
 
 # Copy the patched layout's abstract and timing models into the committed folder
 # Sign-off of the ECO compares them with the ones that eco-layout builds.

@@ -1,7 +1,8 @@
 # Slack of the patch's paths at one corner
 # The patch's cells are the spare cells with a pin on a net that the patch made (eco_*).
 # For each, the worst setup and hold path through its output, or for the spare flop the
-# worst path into its data pin and out of it, on the routed parasitics, func mode.
+# worst path into its data pin and out of it, on the routed parasitics. Cells on the
+# scan enable are timed in shift mode, since func mode holds scan_en by case analysis.
 
 foreach {name value} {FLOW_HOME /opt/orfs/flow FLOW_DESIGN plaice_ie FLOW_BUILD build/eco/plaice_ie} {
   if {![info exists ::env($name)]} {
@@ -14,6 +15,7 @@ set database $::env(PATHS_DATABASE)
 set spef [expr {[info exists ::env(PATHS_SPEF)] ? $::env(PATHS_SPEF) : ""}]
 set out_dir $::env(PATHS_OUT)
 set corner $::env(PATHS_CORNER)
+set mode [expr {[info exists ::env(PATHS_MODE)] ? $::env(PATHS_MODE) : "func"}]
 
 proc say {message} {
   puts "eco-paths: $message"
@@ -39,10 +41,13 @@ proc worst {option pin side} {
 }
 
 proc measure {} {
-  global database spef out_dir corner
+  global database spef out_dir corner mode
 
   if {$corner ni {SS TT FF}} {
     error "set PATHS_CORNER to SS, TT or FF, not '$corner'"
+  }
+  if {$mode ni {func shift}} {
+    error "set PATHS_MODE to func or shift, not '$mode'"
   }
   foreach file [concat $database $spef] {
     if {![file readable $file]} {
@@ -56,7 +61,7 @@ proc measure {} {
   }
   read_db $database
   set ::clock_tree_built 1
-  read_sdc constraints/func.sdc
+  read_sdc constraints/$mode.sdc
   set_propagated_clock [all_clocks]
 
   # Read the routed parasitics where given, else estimate them from the placement
@@ -68,11 +73,30 @@ proc measure {} {
     estimate_parasitics -placement
     set parasitics "placement estimate"
   }
-  say "$corner: read $database, parasitics from the $parasitics, func mode, clocks propagated"
+  say "$corner: read $database, parasitics from the $parasitics, $mode mode, clocks propagated"
 
-  # The patch's cells
+  # Buffers and inverters on the scan enable
   set block [ord::get_db_block]
+  set enable_cells {}
+  set queue [list [[$block findBTerm $::scan_enable_port] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        dict set enable_cells [$inst getName] 1
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+
+  # The patch's cells of this mode
   set cells {}
+  set other_mode 0
   foreach inst [$block getInsts] {
     if {![string match spare_g* [$inst getName]]} {
       continue
@@ -80,13 +104,18 @@ proc measure {} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [string match eco_* [$net getName]]} {
-        lappend cells $inst
+        if {[dict exists $enable_cells [$inst getName]] == ($mode eq "shift")} {
+          lappend cells $inst
+        } else {
+          incr other_mode
+        }
         break
       }
     }
   }
+  say "$corner: $other_mode spare cells of the patch are timed in the other mode"
   if {![llength $cells]} {
-    error "no spare cell on a net of the patch"
+    error "no spare cell on a net of the patch in $mode mode"
   }
 
   set rows {}
@@ -114,7 +143,7 @@ proc measure {} {
 
   # Write the table under a temporary name, then move it into place
   file mkdir $out_dir
-  set file $out_dir/paths_$corner.tsv
+  set file $out_dir/paths_${corner}_$mode.tsv
   set out [open $file.partial w]
   puts $out [join {cell kind paths setup_ps setup_from setup_to hold_ps hold_from hold_to} \t]
   foreach row [lsort -real -index 3 $rows] {
@@ -124,7 +153,7 @@ proc measure {} {
   file rename -force $file.partial $file
   set setup [lindex [lsort -real -index 3 $rows] 0]
   set hold [lindex [lsort -real -index 6 $rows] 0]
-  say [format "%s: %d spare cells, worst setup %.1f ps (%s to %s), worst hold %.1f ps (%s to %s)" $corner \
+  say [format "%s %s: %d spare cells, worst setup %.1f ps (%s to %s), worst hold %.1f ps (%s to %s)" $corner $mode \
     [llength $cells] [lindex $setup 3] {*}[lrange $setup 4 5] [lindex $hold 6] {*}[lrange $hold 7 8]]
   say "$corner: wrote $file"
 }
