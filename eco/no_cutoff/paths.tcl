@@ -1,5 +1,7 @@
 # Slack of the patch's paths at one corner
-# The patch's cells are the spare cells with a pin on a net that the patch made (eco_*).
+# The patch's cells are the spare cells that drive a net of the patch (eco_*), and the
+# spare flops that take one at their data input. A free flop whose scan enable moved onto
+# a patch net is not one of them.
 # For each, the worst setup and hold path through its output, or for the spare flop the
 # worst path into its data pin and out of it, on the routed parasitics. Cells on the
 # scan enable are timed in shift mode, since func mode holds scan_en by case analysis.
@@ -103,7 +105,8 @@ proc measure {} {
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [string match eco_* [$net getName]]} {
+      set pin [[$iterm getMTerm] getName]
+      if {$net ne "NULL" && [string match eco_* [$net getName]] && ([$iterm isOutputSignal] || $pin eq "D")} {
         if {[dict exists $enable_cells [$inst getName]] == ($mode eq "shift")} {
           lappend cells $inst
         } else {
