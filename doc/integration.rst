@@ -335,9 +335,11 @@ Both modes take 28 ps of setup and 8 ps of hold uncertainty, derates of 0.95
 and 1.05 (0.90 and 1.10 on the RAMs), a ``BUFx4_ASAP7_75t_L`` driving every
 input and 5 fF on every output. ``scan_en`` is held at 0 in ``func``. In
 ``shift`` it has the 2000 ps budget against each clock, and its paths into the
-other clock's registers and gates are bounded by the 5 ns shift period. In the
-sign-off timing groups on the rebuilt release 1.3 base it misses hold by up to 19.2 ps at SS at
-scan flops of lane 1 near the port (see the README's Status). The resets are bounded by a maximum delay, 941.176 ps for
+other clock's registers and gates are bounded by the 5 ns shift period. The
+release 1.3 base alone misses hold there by up to 19.2 ps at SS, at scan flops
+of lane 1 that hang on the port's input buffer. Release 1.3.2 moves those 44
+scan enable pins behind two chains of two spare ``BUFx2`` and meets hold in
+``shift`` at every corner (sign-off run of the release 1.3.2 patch). The resets are bounded by a maximum delay, 941.176 ps for
 ``rst_n`` and 4 ns for ``cfg_rst_n``, with no removal check.
 
 Port slack and hold margin
@@ -528,7 +530,11 @@ A chain with an odd number of flops returns its pattern inverted, because every
 scan flop's output is inverted. Chains 0 to 7 return it upright and chain 8
 inverted. The ``clk`` chains hold the 49 spare flops as well, 49 flops more
 than in release 1.2 (1,258 each in chains 0 to 6 and 1,253 in chain 7), so
-chain 7 no longer inverts. Hold ``scan_en`` at 0 in functional operation.
+chain 7 no longer inverts. Release 1.3.2 moves the spare flop that holds
+``request_seen`` from chain 7 to chain 8, between ``cfg_req_history[1]`` and
+``cfg_req_history[0]``. Chain 7 then holds 1,259 flops and inverts, and chain
+8 holds 84 and returns the pattern upright (``make scan-shift`` on the release
+1.3.2 patch). Hold ``scan_en`` at 0 in functional operation.
 
 Spare cells and late changes
 ----------------------------
@@ -585,6 +591,26 @@ the release 1.3.1 layout leaves the spares below free.
    * - ``NAND2x1``, ``NOR2x1``, ``OA21x2``, ``AO22x1``, ``XOR2x1``, ``BUFx2``
      - 49 each
 
+Release 1.3.2 takes 32 gates and one flop more for the bridge and the
+``STATUS`` mask, and four ``BUFx2`` for the scan enable delay, so its layout
+leaves these spares free:
+
+.. list-table:: Free spares of release 1.3.2 (``make check-spares`` on the patched database)
+   :header-rows: 1
+
+   * - Cell
+     - Free
+   * - ``SDFHx4``
+     - 47
+   * - ``AND4x1``
+     - 79
+   * - ``INVx2``
+     - 87
+   * - ``OR4x1``, ``AO21x1``, ``NAND2x1``, ``BUFx2``, ``AO22x1``, ``OA21x2``
+     - 42, 43, 44, 44, 44 and 45
+   * - ``NOR2x1``, ``XOR2x1``
+     - 46 and 47
+
 A metal-only change
 ~~~~~~~~~~~~~~~~~~~
 
@@ -614,7 +640,7 @@ of it. A change of your own takes a folder of its own beside it.
    for the spares used, the metal by layer, the new paths' slack at SS, TT
    and FF and a picture, and ``make eco-views-refresh``. Commit the views.
 
-In release 1.3.1, ``make signoff`` runs all of this after building the base.
+From release 1.3.1, ``make signoff`` runs all of this after building the base, and in release 1.3.2 it applies both changes in turn.
 Sign-off's ``frozen`` check compares the patched layout with the base's final
 database. It holds the standard cells, the RAMs, the taps and the fill to the
 same masters and places (``base_layers``), the pin shapes (``pins``) and the

@@ -982,8 +982,9 @@ and the ECO has a sign-off configuration of its own,
      - What it does
    * - ``make eco-source``
      - copies ``rtl/``, ``model/``, ``tb/``, ``tests/`` and ``design.json`` to
-       ``build/eco/src/`` afresh, applies every patch of ``eco/no_cutoff/``
-       in name order, and writes ``build/eco/design.json`` with every RTL,
+       ``build/eco/src/`` afresh, applies the patches of each change that
+       ``eco/eco.mk`` lists (``eco/no_cutoff/``, then from release 1.3.2
+       ``eco/bridge_status/``) in name order, and writes ``build/eco/design.json`` with every RTL,
        bench and case path pointing into the copy. It fails if a hunk is
        rejected, needs fuzz or is already applied
    * - ``make eco-model``
@@ -1001,18 +1002,19 @@ and the ECO has a sign-off configuration of its own,
        configuration, and skips the run while the patched sources and the
        script hash as before
    * - ``make eco-layout``
-     - writes the patch onto the spare cells of ``build/plaice_ie/6_final.odb``
+     - writes the gates of each listed change, in order, onto the spare cells of ``build/plaice_ie/6_final.odb``
        (building the base first if it is missing), fails if a cell was added,
        removed, moved or resized, drops the wires of every net whose pins
        changed and routes them with the routed ECO's rounds, then runs the
        final stage, the GDS and the views into ``build/eco/``
    * - ``make eco-report``
      - the spares used, the changed nets and their wire by layer, the
-       slack of the paths through every used spare at SS, TT and FF, and the
+       slack of the paths through every used spare at SS, TT and FF (the
+       scan enable buffers in ``shift`` mode, the rest in ``func``), and the
        picture of the patch, in ``build/eco/report/``
    * - ``make eco-views-refresh``
      - copies the patched layout's abstract and timing models into
-       ``eco/no_cutoff/views/``, which the ECO configuration's ``rebuilt``
+       ``eco/bridge_status/views/``, which the ECO configuration's ``rebuilt``
        check compares with the built ones
 
 The reference model treats a step whose cutoff is 0 as a refused start. It

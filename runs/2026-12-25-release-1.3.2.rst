@@ -6,7 +6,9 @@ Release 1.3.2 mends three faults of release 1.3.1 at the interface and times
 Both changes, release 1.3.1's ``eco/no_cutoff`` and ``eco/bridge_status``, are
 patches that ``make eco-source`` applies to a copy in that order, and their
 gates are written onto the spare cells of the release 1.3 final database by
-``eco/no_cutoff/eco.tcl`` and then ``eco/bridge_status/eco.tcl``.
+``eco/no_cutoff/eco.tcl``, ``eco/bridge_status/eco.tcl`` and then
+``eco/scan_enable_hold/eco.tcl``, which adds delay to the scan enable and has
+no RTL patch.
 
 Faults and causes
 -----------------
@@ -87,29 +89,30 @@ minutes). Every stage database equals release 1.3's: ``3_place.odb``
 Patch
 -----
 
-``make eco-layout`` at 7d4a271's gate scripts (c6e3fda's, unchanged since),
-on a copy of that base's final database, 8 threads. The no_cutoff script took
-its 32 spares as in release 1.3.1, and the bridge_status script took 34 more:
-the spare flop ``spare_g46_sdfh_2`` at (111.78, 163.08) for
-``request_seen``, seven gates of the same group for the bridge terms, and 26
-gates of groups 24, 25, 31, 32, 33, 38 and 39 for the ``STATUS`` mask beside
-``response_data[8]`` to ``[15]``. The spare flop's clock pin moved to the
+``make eco-layout`` at 42b907f, on a copy of that base's final database, 8
+threads, from 11:06 to 11:32 with the base build of the next section's
+``make signoff`` beside it. The no_cutoff script took its 32 spares as in
+release 1.3.1. The bridge_status script took 33: the spare flop
+``spare_g46_sdfh_2`` at (111.78, 163.08) for ``request_seen``, seven gates of
+the same group for the bridge terms, and 25 gates of groups 25, 31, 32, 33,
+34, 39 and 40 for the ``STATUS`` mask, which reads the force port's valid and
+index ahead of their output buffers. The spare flop's clock pin moved to the
 ``cfg_clk`` net of ``access_open``, its clk chain was closed behind it, and it
-joined chain 8::
+joined chain 8 between two flops on that same clock net. The scan enable
+script took four ``BUFx2``::
 
-    eco: spare_g46_sdfh_2 joins the cfg_clk chain of 83 flops between u_config_bridge.cfg_rdata\[22\]$_SDFF_PP0_ and u_config_bridge.cfg_rdata\[23\]$_SDFF_PP0_
-    eco: 34 spare cells taken
-    eco: 152 nets to route
-    eco: 23 routing violations left on them
-    eco: rerouting 22 nets of the violations left
+    eco: spare_g46_sdfh_2 joins the cfg_clk chain of 83 flops between u_config_bridge.cfg_req_history\[1\]$_DFF_P_ and u_config_bridge.cfg_req_history\[0\]$_DFF_P_
+    eco: 33 spare cells taken
+    eco: 44 SE pins on net193 behind input193
+    eco: 4 spare cells taken
+    eco: 158 nets to route
+    eco: 19 routing violations left on them
+    eco: rerouting 18 nets of the violations left
     eco: 0 routing violations left
-    flow: routed patch done in 24.1 min
+    flow: routed patch done in 20.6 min
 
 The stage's check that no cell was added, removed, moved or resized passed.
-Before routing, ``signoff run --only equiv`` on the patched tree-stage
-database (the base's ``4_cts.odb`` with both scripts written on it) against
-the resynthesized patched RTL passed (6 of 6 items, compared with ``scan_en``
-at 0), and ``make scan-shift`` on it passed all nine chains.
+The patched final database is ``22e8ab0703f5``.
 
 Scan enable
 -----------
@@ -128,26 +131,47 @@ new file passed every group but ``slack``::
     fail hold/shift/SS: -0.01919 ns (at least 0), scan_en to g_lane[1].u_lane.u_pipeline.f2_neighbor[49]$_DFF_P_/SE; 10 of 31391 endpoints miss, by 0.0413 ns in all
     fail hold/shift/TT: -0.015112 ns (at least 0), scan_en to g_lane[1].u_lane.u_pipeline.f2_neighbor[49]$_DFF_P_/SE; 5 of 31391 endpoints miss, by 0.03743 ns in all
     fail hold/shift/FF: -0.011092 ns (at least 0), scan_en to g_lane[1].u_lane.u_pipeline.f2_neighbor[49]$_DFF_P_/SE; 5 of 31391 endpoints miss, by 0.02973 ns in all
-    figures: setup_slack_ns=0.02152 hold_slack_ns=-0.01919
 
 Every failing flop hangs directly on the input buffer of ``scan_en``
 (``input193``), whose enable arrives about 45 ps after the mean arrival while
 the capture clock is late. The flow freed ``scan_en`` for buffering but gave it
-no input delay, so hold repair never saw these paths. Setup of ``scan_en``
-passes (+21.5 ps on the bound into the other clock's registers, which is now
-the block's worst setup figure; +276.6 ps against the clock's own budget).
-Port skew in shift passes (25.1 ps against 250 ps).
+no input delay, so hold repair never saw these paths.
+``eco/scan_enable_hold/eco.tcl`` moves the 44 scan enable pins on that
+buffer's net, sorted by x, behind two chains of two spare ``BUFx2`` near
+their groups (``spare_g04`` and ``spare_g05``, ``spare_g12`` and
+``spare_g06``). Hold of ``scan_en`` in the sign-off run of the patch, from its
+shift reports (worst endpoint of 10,298 at each corner):
 
-``eco/scan_enable_hold/eco.tcl`` is the next step and is not in the build:
-it moves the 44 scan enable pins on that buffer's net behind two chains of two
-spare ``BUFx2``. In one openroad session a corner on the base, with
-placement estimates, the worst ``scan_en`` hold read +9.4 ps at SS, +3.8 ps at
-TT and -4.9 ps at FF (17 endpoints, on flops left on other branches whose
-driver got lighter); corrected by the estimate's bias against the routed
-parasitics at each endpoint it reads +27.6, +20.0 and +12.5 ps. It has not
-been routed or checked for equivalence.
+.. list-table::
+   :header-rows: 1
 
-Metal changed by both patches against the base (``make eco-report``), in um:
+   * - Corner
+     - Hold, base
+     - Hold, release 1.3.2
+     - Setup, release 1.3.2
+   * - SS
+     - -19.2 ps
+     - +30.1 ps (``f2_neighbor[51]``)
+     - +93.2 ps (``config_wdata[4]``, the bound into ``cfg_clk``)
+   * - TT
+     - -15.1 ps
+     - +21.0 ps (``f2_neighbor[53]``)
+     - +888.2 ps
+   * - FF
+     - -11.1 ps
+     - +13.3 ps (``f2_neighbor[53]``)
+     - +1255.4 ps
+
+A placement-estimate trial of the script had predicted +27.6, +20.0 and
++12.5 ps after correcting for the estimate's bias at each endpoint.
+
+Metal
+-----
+
+``make eco-report`` at c64f205 on the patched layout counts 71 spare cells in
+15 groups with a changed connection: the 69 that the three scripts took and
+two free spare flops whose scan enable moved behind the delay buffers. Wire of
+the nets whose connections changed and of the other rerouted nets, in um:
 
 .. list-table::
    :header-rows: 1
@@ -158,113 +182,160 @@ Metal changed by both patches against the base (``make eco-report``), in um:
      - Rerouted nets, base
      - Rerouted nets, patched
    * - M2
-     - 223.3
-     - 317.6
-     - 119.2
-     - 92.2
+     - 269.2
+     - 461.1
+     - 112.2
+     - 85.1
    * - M3
-     - 420.4
-     - 1061.1
-     - 221.4
-     - 224.4
+     - 436.4
+     - 1147.8
+     - 170.6
+     - 173.6
    * - M4
-     - 240.4
-     - 1364.8
-     - 90.2
-     - 102.7
+     - 373.3
+     - 1627.6
+     - 53.9
+     - 80.4
    * - M5
-     - 32.7
-     - 853.8
-     - 0.2
-     - 6.3
+     - 34.4
+     - 871.1
+     - 0.1
+     - 1.1
    * - M6
-     - 40.5
-     - 869.4
+     - 67.0
+     - 804.8
      - 0.0
-     - 11.2
+     - 1.0
    * - M7
      - 0.0
-     - 81.7
+     - 57.5
      - 0.0
      - 0.0
 
 .. image:: images/2026-12-25-release-1.3.2-patch.png
    :width: 600
-   :alt: Patched layout: the used spare cells in red in the middle of the core and near the north edge above the bridge, the patch's wires in yellow between them
+   :alt: Patched layout: the used spare cells in red in the middle of the core, near the north edge above the bridge and at the south edge beside the scan enable port, the patch's wires in yellow between them
 
-The same report then stopped on its path table::
+Slack of the paths through the patch's cells, one corner and mode in each
+session on the patched SPEF::
 
-    eco-paths: SS: cannot run: no timed setup path -through spare_g31_nor2_6/Y
+    eco-paths: SS func: 65 spare cells, worst setup 56.0 ps (u_config_registers.command_address[1]$_DFF_P_/QN to spare_g32_sdfh_2/D), worst hold 34.5 ps (spare_g32_sdfh_2/QN to u_import.halo_filled[14]$_SDFFE_PP0P_/SI)
+    eco-paths: SS shift: 4 spare cells, worst setup 2619.4 ps (scan_en to g_lane[1].u_lane.u_pipeline.f3_scale_carry[15]$_DFF_P_/SE), worst hold 68.9 ps (scan_en to g_lane[1].u_lane.u_pipeline.f2_neighbor[49]$_DFF_P_/SE)
+    eco-paths: TT func: 65 spare cells, worst setup 214.1 ps (force_ready to u_config_registers.step_active$_SDFFE_PN0P_/D), worst hold 20.0 ps (spare_g32_sdfh_2/QN to u_import.halo_filled[14]$_SDFFE_PP0P_/SI)
+    eco-paths: TT shift: 4 spare cells, worst setup 2716.9 ps (scan_en to g_lane[1].u_lane.u_pipeline.f3_scale_carry[15]$_DFF_P_/SE), worst hold 60.5 ps (scan_en to g_lane[1].u_lane.u_pipeline.f2_neighbor[49]$_DFF_P_/SE)
+    eco-paths: FF func: 65 spare cells, worst setup 280.8 ps (force_ready to u_config_registers.step_active$_SDFFE_PN0P_/D), worst hold 12.7 ps (spare_g32_sdfh_2/QN to u_import.halo_filled[14]$_SDFFE_PP0P_/SI)
+    eco-paths: FF shift: 4 spare cells, worst setup 2770.0 ps (scan_en to g_lane[1].u_lane.u_pipeline.f3_scale_carry[15]$_DFF_P_/SE), worst hold 42.6 ps (scan_en to g_lane[1].u_lane.u_pipeline.f2_neighbor[49]$_DFF_P_/SE)
 
-That spare is ``status_index_n_6``, the inverted copy of ``force_index[6]``.
-The script makes an inverted copy of each index bit, but the decode of bit 6
-took kinds that read only the upright copy, so the inverter drives nothing. It
-costs one spare and no function, and the path table of release 1.3.2 is
-missing until the script takes that copy only where a gate reads it.
+Sign-off
+--------
 
-Sign-off of the patch trial
----------------------------
+``signoff run signoff/plaice_ie_eco.toml -j 6`` at 4ab49c0, with the views
+refreshed into ``eco/bridge_status/views`` first, failed only ``slack`` on the
+two pending rows of the trial (``hold/func/FF`` and ``hold/shift/*``), because
+nothing failed under them any more, and ``record``. With those rows gone and
+the base's own row kept, ``signoff run signoff/plaice_ie_eco.toml -j 8
+--record`` at a0e6c2a ended::
 
-``signoff run signoff/plaice_ie_eco.toml -j 14`` at f6a6958 on the patched
-layout, with its views refreshed into ``eco/bridge_status/views`` first,
-ended::
+    SIGNOFF PASS plaice_ie_eco: 30 passed; not applicable: antenna, levels, faults, record
+    figures: ... setup_slack_ns=0.026275 hold_slack_ns=0.00539 timed_endpoints=52880 exceptions=10 excepted_endpoints=31166 max_delays_ns=9.9412
 
-    SIGNOFF FAIL plaice_ie_eco (not signed off): 29 passed; failed: slack, record; not applicable: antenna, levels, faults
+``signoff run signoff/plaice_ie_eco.toml -j 8 --release`` at c64f205 on the
+same layout, its own ``--out``, then ended::
 
-Equivalence, RTL comparison, gate simulation of both netlists with the twelve
-runs, crossings, frozen, routing, DRC, LVS, power, IR drop, coverage and
-mutants passed. ``record`` failed because the figures differ from those that
-release 1.3.1 recorded (no ``--record`` run). Setup is +23.5 ps at SS. The
-misses are in ``slack``::
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS plaice_ie_eco: 31 passed; not applicable: antenna, levels, faults
 
-    fail hold/func/FF: -0.002815 ns (at least 0), spare_g46_sdfh_2/QN to u_config_bridge.cfg_rdata[23]$_SDFF_PP0_/SI; 1 of 21095 endpoints miss, by 0.002815 ns in all
-    fail hold/shift/SS: -0.016736 ns (at least 0), scan_en to g_lane[1].u_lane.u_pipeline.f2_neighbor[49]$_DFF_P_/SE; 5 of 31393 endpoints miss, by 0.02073 ns in all
-    fail hold/shift/TT: -0.013381 ns (at least 0), ...; 5 of 31393 endpoints miss
-    fail hold/shift/FF: -0.009783 ns (at least 0), ...; 6 of 31393 endpoints miss
+Figures of the two releases on their patched layouts (sign-off runs with
+``--record``):
 
-``frozen`` accepted the move of the spare flop's clock pin to ``cfg_clk``, and
-``crossings`` passed with the flop in chain 8. The new scan hop from that flop
-to its neighbour in chain 8 is short and misses hold at FF by 2.8 ps; the
-shift misses of ``scan_en`` are those of the base, slightly smaller.
+.. list-table::
+   :header-rows: 1
 
-Own scripts on the patched database: ``make xcheck`` passed (0 of 13 control
-outputs unknown). ``make check-spares`` failed, because it requires every
-spare flop, used or free, to hang on a free-running leaf of ``clk``::
+   * - Figure
+     - Release 1.3.1 (ECO trial)
+     - Release 1.3.2
+   * - Setup at SS, both modes
+     - +26.9 ps
+     - +26.3 ps
+   * - Hold at SS, TT and FF
+     - +15.3, +9.0 and +5.9 ps
+     - +15.2, +8.9 and +5.4 ps
+   * - ``scan_en`` in shift, setup and hold
+     - not timed
+     - +93.2 ps; +30.1, +21.0 and +13.3 ps
+   * - Bench runs, gate simulation
+     - 10, 20 of 20
+     - 12, 24 of 24
+   * - Nets rerouted (``frozen``)
+     - 98
+     - 166
+   * - Timed endpoints, exceptions
+     - 42,580, 9
+     - 52,880, 10
+   * - Power at the workload
+     - 77.07 mW
+     - 77.07 mW
 
-    check-spares: 49 spare flops, 49 in scan chains
-    check-spares: FAIL spare_g46_sdfh_2 is not clocked from a free-running leaf of clk
+The worst hold at FF is the scan hop from the free spare flop
+``spare_g39_sdfh_2`` into ``g_lane[0].u_lane.u_pipeline.g_delta[13].held[5]``
+(+5.4 ps). The new hop from ``spare_g46_sdfh_2`` into ``cfg_req_history[0]``
+has +13.4 ps at FF. ``record`` now holds the figures above in
+``runs/signoff.csv``; timed endpoints and the sum of maximum delays rose
+because ``scan_en`` is timed in shift.
 
-The check was written for spares that wait to be used, so it must judge a used
-spare flop by the clock of the logic that it serves. Until then it stands as a
-failure.
+Own scripts
+-----------
 
-``make check-targets`` passed its items and reads the clocks as in release
-1.3.1: ``clk`` at SS 10,111 registers, insertion delay 281.3 ps, skew 48.6 ps;
-``cfg_clk`` at SS 90 registers, the moved spare flop among them, 102.6 ps,
-17.9 ps. The insertion delay still misses the release 1.1 target of 272.0 ps.
+On the patched database, each run alone at 2 threads: ``make scan-shift``
+passed all nine chains, with both used spare flops in them::
 
-``make scan-shift`` passed all nine chains, with both used spare flops in them::
-
+    scan-shift: chain 7 pass 1259 flops, inverting, pattern arrived after 1259 shifts
+    scan-shift: chain 8 pass 84 flops, upright, pattern arrived after 84 shifts
     scan-shift: spare flop spare_g32_sdfh_2 in use (D on eco_no_cutoff_next), chain 6 position 956 of 1264
-    scan-shift: spare flop spare_g46_sdfh_2 in use (D on eco_request_seen_next), chain 8 position 55 of 84
+    scan-shift: spare flop spare_g46_sdfh_2 in use (D on eco_request_seen_next), chain 8 position 83 of 84
 
-After the trial, ``eco/bridge_status/eco.tcl`` was changed and not routed
-again: it puts the spare flop into chain 8 only between two flops on its own
-clock net (``cfg_req_history[1]`` and ``[0]``, where the estimate gives the
-new hop +19.6 ps of hold at FF, against -2.0 ps into ``cfg_rdata[23]``, which
-lies behind the response clock gate), and reads the force port's valid and
-index ahead of their output buffers. ``signoff run --only equiv`` on the base's
-final database with that script written on it passed (6 of 6 items), and a
-variant with the old ``access_open`` reset term failed it (12 of 10,189
-registers' next states differ).
+``make xcheck`` passed (0 of 13 control outputs unknown). ``make
+check-targets`` passed and reads ``clk`` at SS with 10,111 registers, 281.3
+ps of insertion delay and 48.6 ps of skew, and ``cfg_clk`` with 90 registers,
+102.6 ps and 17.9 ps. The insertion delay still misses the release 1.1 target
+of 272.0 ps. ``make stall-report`` passed. ``make clock-breakdown`` passed,
+with the power table of the first sign-off run: 1,904 hold buffers, 21.07 mW
+of standard-cell power, of which spare flops 0.09 mW. ``make check-spares``
+now judges a spare flop in use by the clock that it serves, and passed::
+
+    check-spares: 49 groups, 735 spare cells, 521 gates free, in 67953 logic cells
+    check-spares: spare_g32_sdfh_2 in use, on leaf clk_balance_net5663 of clk
+    check-spares: spare_g46_sdfh_2 in use, on leaf cfg_clk_balance_net5720 of cfg_clk
+    check-spares: 49 spare flops, 2 in use, 49 in scan chains
+    check-spares: every check passed
+
+The changed check was seen to fail on a copy of the gate trial's database with
+``spare_g46_sdfh_2`` moved behind the ``command_clk`` clock gate::
+
+    check-spares: FAIL spare_g46_sdfh_2 is in use and not clocked from a free-running leaf of clk or cfg_clk
+
+The trial before it
+-------------------
+
+A first routing of the patch at c6e3fda, without the scan enable delay, gave
+SIGNOFF FAIL (29 passed). ``hold/shift`` missed by 16.7, 13.4 and 9.8 ps at
+SS, TT and FF at the scan enable, as on the base, and ``hold/func/FF`` missed
+by 2.8 ps on the new scan hop from ``spare_g46_sdfh_2`` into
+``cfg_rdata[23]``, which lies behind the response clock gate, so its clock
+arrives about 18 ps later at FF. The gate script now joins chain 8 only
+between two flops on the flop's own clock net. In that trial the bit 6 index
+decode read only one sense, so one spare inverter drove nothing and the path
+table of ``make eco-report`` stopped on it. The report's loop had no
+pipefail, so ``make eco-report`` passed all the same; it now stops, and was
+seen to stop on the trial layout. ``make check-spares`` failed on the used
+flop on ``cfg_clk``, because it required every spare flop to hang on a leaf of
+``clk``.
 
 Not run or not checked
 ----------------------
 
-- No ``make signoff`` of release 1.3.2 from an empty folder, and no
-  ``--record`` or ``--release`` run.
-- The changed ``eco/bridge_status/eco.tcl`` and ``eco/scan_enable_hold/eco.tcl``
-  have not been routed.
-- ``make stall-report``, ``make clock-breakdown`` and the path table of ``make
-  eco-report`` did not run on the patched layout.
-- ``make check-spares`` fails on the used spare flop on ``cfg_clk``.
+- ``make signoff`` of release 1.3.2 from an empty folder has not finished.
+  It was started at 915b54c, whose base stages read the same files as
+  818c614, and its checkout was moved to 818c614 during the base's detailed
+  routing, ahead of its ``make eco-layout``.
+- The own scripts ran once each, alone, not within a ``make signoff``.

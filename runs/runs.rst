@@ -418,3 +418,13 @@ the standard-cell area without taps, fill and macros.
      - 0
      - 0
      - 9,553
+   * - :doc:`2026-12-25-release-1.3.2` (release 1.3.2 patch with the scan enable delay, on a copy of the rebuilt release 1.3 base)
+     - 42b907f, sign-off with ``--record`` at a0e6c2a
+     - whole sign-off run and own scripts, SIGNOFF PASS
+     - 67,953
+     - +26.3
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 9,553
