@@ -90,8 +90,8 @@ Patch
 -----
 
 ``make eco-layout`` at 42b907f, on a copy of that base's final database, 8
-threads, from 11:06 to 11:32 with the base build of the next section's
-``make signoff`` beside it. The no_cutoff script took its 32 spares as in
+threads, from 11:06 to 11:32, beside the base build of a
+``make signoff`` from an empty folder. The no_cutoff script took its 32 spares as in
 release 1.3.1. The bridge_status script took 33: the spare flop
 ``spare_g46_sdfh_2`` at (111.78, 163.08) for ``request_seen``, seven gates of
 the same group for the bridge terms, and 25 gates of groups 25, 31, 32, 33,
