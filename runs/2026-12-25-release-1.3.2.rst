@@ -283,6 +283,22 @@ has +13.4 ps at FF. ``record`` now holds the figures above in
 ``runs/signoff.csv``; timed endpoints and the sum of maximum delays rose
 because ``scan_en`` is timed in shift.
 
+Build from an empty folder
+--------------------------
+
+``make signoff`` from an empty build folder, 8 threads, was started at 10:56
+at 915b54c. During the base's detailed routing its checkout was moved to
+818c614, ahead of its ``make eco-layout``. Between the two commits only ECO,
+sign-off and own-script files changed, none of which the base stages read.
+Every stage database equals release 1.3's (``3_place.odb``
+``ac63ab14f61b``, ``4_cts.odb`` ``d40a0e5b2541``, ``5_route.odb``
+``b183bd1098d0``, final ``3d98766515f7``, at 15:24, with 165.0 minutes of
+detailed routing and 74.5 of routed ECO), and its patched final database
+equals the one above (``22e8ab0703f5``, patch routed in 23.2 minutes). Its
+sign-off run of ``signoff/plaice_ie_eco.toml`` ended::
+
+    SIGNOFF PASS plaice_ie_eco: 31 passed; not applicable: antenna, levels, faults
+
 Own scripts
 -----------
 
@@ -334,8 +350,8 @@ flop on ``cfg_clk``, because it required every spare flop to hang on a leaf of
 Not run or not checked
 ----------------------
 
-- ``make signoff`` of release 1.3.2 from an empty folder has not finished.
-  It was started at 915b54c, whose base stages read the same files as
-  818c614, and its checkout was moved to 818c614 during the base's detailed
-  routing, ahead of its ``make eco-layout``.
-- The own scripts ran once each, alone, not within a ``make signoff``.
+- The own scripts and ``make eco-report`` within that ``make signoff`` did not
+  finish before the session ended. They ran once each, alone, on a database
+  equal to the one it made.
+- ``make signoff`` of release 1.3.2 from an empty folder at one commit from
+  start to end has not run.

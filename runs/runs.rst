@@ -428,3 +428,13 @@ the standard-cell area without taps, fill and macros.
      - 0
      - 0
      - 9,553
+   * - :doc:`2026-12-25-release-1.3.2` (release 1.3.2, ``make signoff`` from an empty folder)
+     - 915b54c, moved to 818c614 before the patch
+     - whole sign-off run, SIGNOFF PASS; own scripts not finished
+     - 67,953
+     - +26.3
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 9,553

@@ -12,14 +12,14 @@ corner, with 14 match slots, two force pipelines and ten SRAM macros.
 Release 1.2 is commit 1aa6cc9. Release 1.3 (commit
 d5f8170) adds 49 groups of spare cells to the base layers and makes the base
 rebuild exactly. Release 1.3.1 carries one late change, a start refused while
-`CUTOFF` reads 0, onto those spares in metal alone. Release 1.3 is signed off and holds every release 1.2 figure but one, the insertion delay (see Status). Release 1.3.1 passed sign-off, `--record` and `--release` on a copy of the release 1.3 build, but its own `make signoff` from an empty folder has not run, so it is not released. Release 1.3.2 adds a second change on the same spares, which mends the configuration bridge's handling of a short `cfg_rst_n` pulse and of an `rst_n` that cuts a request the bridge holds back, and keeps a cell's `STATUS` swept bit clear while its last force word is held. It also times `scan_en` in shift mode and puts the scan enable of the flops beside its port behind spare buffers. Release 1.3.2 passed sign-off, `--record` and `--release` on its patched layout, and every own script passed on it, but its own `make signoff` from an empty folder has not finished, so it is not released. The release 1.3.1 flow runs at commit 25f167b.
+`CUTOFF` reads 0, onto those spares in metal alone. Release 1.3 is signed off and holds every release 1.2 figure but one, the insertion delay (see Status). Release 1.3.1 passed sign-off, `--record` and `--release` on a copy of the release 1.3 build, but its own `make signoff` from an empty folder has not run, so it is not released. Release 1.3.2 adds a second change on the same spares, which mends the configuration bridge's handling of a short `cfg_rst_n` pulse and of an `rst_n` that cuts a request the bridge holds back, and keeps a cell's `STATUS` swept bit clear while its last force word is held. It also times `scan_en` in shift mode and puts the scan enable of the flops beside its port behind spare buffers. Release 1.3.2 passed sign-off, `--record` and `--release` on its patched layout, and every own script passed on it. Its `make signoff` from an empty folder made the same base and patched databases and gave SIGNOFF PASS, but its own scripts did not finish within the session, so it is not released. The release 1.3.1 flow runs at commit 25f167b.
 
 | Release | Commit | Build | Sign-off | Run record |
 |---|---|---|---|---|
 | 1.2 | 1aa6cc9 | `make signoff` from an empty folder (tree stage of 9d4cb84, routed ECO of 72052d6) | SIGNOFF PASS, `--release` passed | [Clock balance rounds and port hold](runs/2026-12-23-balance-rounds.rst) |
 | 1.3 | d5f8170 | `make signoff` from an empty folder at d5f8170, in one piece (15:11 to 21:12, 8 threads); an earlier build at 28d66f3 with the same stage inputs gave the same databases | SIGNOFF PASS in that `make signoff`, and every own script passed; `--record` and `--release` passed on the same final database at d5f8170 | [Spare cells and a repeatable base](runs/2026-12-24-release-1.3.rst) |
 | 1.3.1 | not released | the patch on a copy of the release 1.3 build (28d66f3) by `make eco-layout`; `make signoff` of the release 1.3.1 flow from an empty folder has not run | SIGNOFF PASS with `--record`, and `--release` passed, on that patched layout | [Start without a cutoff: patch on spare cells](runs/2026-12-24-no-cutoff-eco.rst), [function](runs/2026-12-24-no-cutoff-function.rst) |
-| 1.3.2 | not released | the patches of release 1.3.1 and 1.3.2 on a copy of the release 1.3 base rebuilt from an empty folder at 25f167b (final database `3d98766515f7`, equal to release 1.3's), by `make eco-layout` at 42b907f (patched final database `22e8ab0703f5`) | SIGNOFF PASS with `--record` at a0e6c2a, and `--release` passed, on that patched layout; every own script passed on it | [Release 1.3.2: bridge resets, swept status and scan enable timing](runs/2026-12-25-release-1.3.2.rst) |
+| 1.3.2 | not released | the patches of release 1.3.1 and 1.3.2 on a copy of the release 1.3 base rebuilt from an empty folder at 25f167b (final database `3d98766515f7`, equal to release 1.3's), by `make eco-layout` at 42b907f (patched final database `22e8ab0703f5`); `make signoff` from an empty folder, started at 915b54c and moved to 818c614 before its `make eco-layout`, made both databases again | SIGNOFF PASS with `--record` at a0e6c2a, and `--release` passed, on that patched layout; every own script passed on it; SIGNOFF PASS in that `make signoff`, whose own scripts did not finish | [Release 1.3.2: bridge resets, swept status and scan enable timing](runs/2026-12-25-release-1.3.2.rst) |
 
 The final database of the release 1.3 build is `3d98766515f7` (sha256, first
 12 digits) in both builds from an empty folder, stage by stage from placement to the final database (`make signoff` at 28d66f3 and at d5f8170). The patched database of the release 1.3.1
@@ -85,9 +85,13 @@ changes.
 
 Open:
 
-- Release 1.3.2 was signed off on a copy of the rebuilt release 1.3 base,
-  patched by `make eco-layout`. Its own `make signoff` from an empty folder
-  has not finished, so release 1.3.2 is not released yet.
+- Release 1.3.2 is not released. Its `make signoff` from an empty folder made
+  the release 1.3 base (`3d98766515f7`) and the patched database
+  (`22e8ab0703f5`) again and gave SIGNOFF PASS, but the run was started at
+  915b54c and its checkout moved to 818c614 during the base's detailed
+  routing. The files that the base stages read are the same at both commits.
+  Its own scripts and `make eco-report` did not finish within the session.
+  They passed when run alone on the same patched database.
 - The base alone (`make signoff-base`) misses hold of `scan_en` in shift, by
   19.2 ps at SS, 15.1 ps at TT and 11.1 ps at FF at scan flops that hang on
   the port's input buffer, because the base buffered `scan_en` for slew only.
